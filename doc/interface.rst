@@ -5,7 +5,8 @@ Columnar-M2L interface
 ``m2l_top`` takes moment frames on a 64-bit AXI4-Stream and interaction records on a
 64-bit valid/ready link, and returns the locals of eight target boxes on a second
 AXI4-Stream at the end of each interaction list. Configuration and status ride an
-8-bit register ring on its own clock. Every port is registered next to its pin. The
+8-bit register ring on its own clock. Every port is registered next to its pin, except
+``loc_tready``, which drives the load enable of the local stream's output registers. The
 inputs sit on the west edge and the outputs on the east edge.
 
 In normal use you write the offset table with table-write records, send a moment
@@ -231,12 +232,13 @@ The locals use the same index order.
 Buffers and swaps
 -----------------
 
-The engine has two frame buffers. The fill buffer takes the moment stream, and the
-read buffer serves the interactions. After ``mom_tlast`` the fill buffer is full, and
-``mom_tready`` stays low until a frame-swap record has been executed. Words beyond the
-255th of a frame are taken and dropped. A shorter frame leaves the rest of the buffer
-as it was. After ``rst_n`` both buffers are empty and buffer 0 is the fill buffer. An
-interaction before the first swap reads undefined moments.
+The engine has two frame buffers. The fill buffer takes the moment stream, and the read
+buffer serves the interactions. ``mom_tready`` falls at the edge that takes the word
+with ``mom_tlast``, because the fill buffer is then full, and stays low until a
+frame-swap record has been executed. Words beyond the 255th of a frame are taken and
+dropped. A shorter frame leaves the rest of the buffer as it was. After ``rst_n`` both
+buffers are empty and buffer 0 is the fill buffer. An interaction before the first swap
+reads undefined moments.
 
 Interaction link
 ================
@@ -288,8 +290,10 @@ its 20 locals on the local stream. A list is exact up to the accumulator bound i
 entry not written since the last ``rst_n`` gets undefined derivatives.
 
 A frame swap waits until the fill buffer is full and every interaction before the swap
-has been fed its moments, and then exchanges the buffers. Interactions after the swap
-read the new frame, and a swap may sit between two interactions of one list.
+has been fed its moments, and then exchanges the buffers. Moment words keep flowing
+while it waits. Later records wait behind it, so ``rec_ready`` falls once the engine's
+four-entry record queue is full. Interactions after the swap read the new frame, and a
+swap may sit between two interactions of one list.
 
 Local stream
 ============
@@ -321,23 +325,20 @@ one local of one tile.
      - 1 on each tile's last word of the list end
 
 Each list end sends 160 words, in the order of three nested loops with the group g
-outermost, then the tile t, then the lane l innermost. With G = ceil(20 / LANES), the
-word for (g, t, l) carries local j = G·l + g of tile t, and words with j ≥ 20 are
-skipped. With four lanes G = 5, so a list end starts with tile 0's locals 0, 5, 10 and
-15, then tile 1's locals 0, 5, 10 and 15, and ends with tile 7's locals 4, 9, 14 and
-19. ``loc_tlast`` is 1 on local 19 of every tile with four lanes, and on local 13 with
-three lanes (G = 7).
+(0 to 4) outermost, then the tile t, then the lane l (0 to 3) innermost. The word for
+(g, t, l) carries local j = 5l + g of tile t. A list end therefore starts with tile 0's
+locals 0, 5, 10 and 15, then tile 1's locals 0, 5, 10 and 15, and ends with tile 7's
+locals 4, 9, 14 and 19. ``loc_tlast`` is 1 on local 19 of every tile.
 
 Performance
 ===========
 
 With the inputs ready and the local stream always ready, the engine takes one
-interaction every W = ceil(400 / LANES) cycles, 100 with four lanes, and each
-interaction serves all eight tiles. The testbench's workload run sends three lists of
-189 interactions and reports the figure ``interaction_cycles``. It is the distance in
-cycles between the first local words of the first and the last list end, divided by
-the interactions of every list after the first, so list ends count. Its goal is at
-most 100.
+interaction every 100 cycles, and each interaction serves all eight tiles. The
+testbench's workload run sends three lists of 189 interactions and reports the figure
+``interaction_cycles``. It is the distance in cycles between the first local words of
+the first and the last list end, divided by the interactions of every list after the
+first, so list ends count. Its goal is at most 100.
 
 Configuration ring
 ==================
@@ -357,7 +358,7 @@ consecutive ``ring_clk`` edges. Frames must be separated by at least one edge wi
      - Content as sent
      - Change by the addressed node
    * - 0
-     - Header: [7] write, [6:4] 0, [3:0] node position
+     - Header: [7] write, [6:4] reserved, sent as 0, [3:0] node position
      - None
    * - 1
      - Register address
@@ -376,9 +377,10 @@ consecutive ``ring_clk`` edges. Frames must be separated by at least one edge wi
      - Bit 0 set when the access takes effect (taken)
 
 Every node passes every byte unchanged except bytes 4 and 5 of a frame addressed to
-it. A frame leaves ``ring_out`` 11 ``ring_clk`` cycles after it entered ``ring_in``,
-in six consecutive cycles, through the input register, one stage in each of the nine
-nodes and the output register.
+it. A byte sampled from ``ring_in`` at one ``ring_clk`` edge is on ``ring_out`` for
+sampling 11 edges later, after the input register, one stage in each of the nine nodes
+and the output register. A frame therefore comes back 11 ``ring_clk`` cycles after it
+went in, in six consecutive cycles.
 
 .. list-table::
    :header-rows: 1
@@ -395,8 +397,7 @@ nodes and the output register.
      - None. The frame passes not taken.
 
 A read or write of an unmapped address, and a write to a read-only register, has no
-effect and comes back not taken, with byte 4 as sent. A read of an unmapped address
-returns 0.
+effect and comes back not taken, with byte 4 as sent.
 
 A frame longer than six bytes acts on its first six bytes. Every node ignores the
 bytes after the sixth until it has seen ``ring_in_valid`` low, and passes them
@@ -449,9 +450,10 @@ its bytes can come from different counts while it is counting.
      - clk
      - RW
      - 0x00
-     - Bit 0 is ``HOLD``. While it is set, the link takes no record and ``rec_ready``
-       is low.
-       Bits 7 to 1 read 0.
+     - Bit 0 is ``HOLD``. ``rec_ready`` is low, and the link takes no record, from
+       the time the frame that sets ``HOLD`` leaves ``ring_out`` until ``HOLD`` is
+       cleared. A record already taken runs to completion, with its window and any
+       drain. Bits 7 to 1 read 0.
    * - 0x03
      - ``STATUS``
      - clk
@@ -542,10 +544,12 @@ next edge.
      - Low until a frame that entered after the release comes out
    * - ``ring_in_valid``, ``ring_in_data``
      - Ignored
-     - ``ring_in_valid`` must be low at edges 1 to 3. A frame may start at edge 4.
+     - A frame may start at edge 4 if ``ring_in_valid`` is low at edge 3
 
 A frame whose byte 0 enters ``ring_in`` before edge 4, or that is in progress when
-``ring_rst_n`` falls or rises, has no effect at any node. Its bytes may be dropped, and
+``ring_rst_n`` rises, has no effect at any node. A frame that is in progress when
+``ring_rst_n`` falls is lost, but a write to a ``clk``-domain register in it may take
+effect if its request had already crossed. The bytes of such frames may be dropped, and
 any of them that reach ``ring_out`` are unchanged.
 
 A compute reset leaves the ring running and the ring-domain registers as they are. A
@@ -567,40 +571,11 @@ Where requests meet
      - The interaction uses the entry as it was when the interaction was accepted,
        because records act in link order. Interactions accepted after the write use
        the new value.
-   * - A frame swap while the fill buffer is not yet full
-     - The swap waits for ``mom_tlast``, with ``rec_ready`` low behind it. Moment
-       words keep flowing until the frame is complete.
-   * - Moment words after ``mom_tlast`` with no swap executed
-     - ``mom_tready`` stays low while the fill buffer is full, until the swap is
-       executed.
-   * - A frame swap while interactions before it still need moments from the read
-       buffer
-     - The swap waits until they have been fed. Interactions after the swap read the
-       new frame.
    * - The drain of a list end against the next list
      - The next list's first window withholds its valid cycles until the locals that
        they would overwrite have left every tile. No local is lost, whatever
        ``loc_tready`` does, and a held-off local stream stops the engine and then the
        link.
-   * - A ring access to a ``clk``-domain register during a compute reset
-     - Comes back not taken and never takes effect later.
-   * - A ring access when ``rst_n`` falls or rises during it
-     - Taken or not taken, as stated under Accesses to the compute domain.
-   * - A ring access during a ring reset
-     - The frame is lost and ``ring_out`` stays idle. A write to a ``clk``-domain
-       register whose request had crossed before the reset may take effect.
-       ``SCRATCH`` reads 0 after the reset.
-   * - A frame that starts before edge 4 after a ring reset
-     - No effect, as stated under Resets.
    * - A write and a read of the same register in consecutive frames
      - The read returns the value written, in either domain, with the one idle cycle
        between the frames.
-   * - ``HOLD`` set while a record is in flight
-     - A record already taken runs to completion, with its window and any drain.
-       ``rec_ready`` is low by the time the write's frame leaves ``ring_out`` and
-       stays low until ``HOLD`` is cleared. A record offered meanwhile waits.
-   * - Two frames with no idle cycle between them
-     - The first acts. The second is ignored as part of an over-long frame and passes
-       unchanged.
-   * - A counter read while it counts
-     - Each byte is the count at its own read.

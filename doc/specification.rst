@@ -8,8 +8,8 @@ one target box. For every interaction the top builds the 84 derivatives of 1/r, 
 0 to 6, at the interaction's offset once and broadcasts them to all eight tiles. Each
 tile adds the contraction of its own source box's 20 moments with those derivatives
 into its locals. A tile spends one window of W = ceil(400 / LANES) valid cycles on an
-interaction, which is 100 cycles with four lanes, so the engine completes eight
-interactions every 100 cycles at 1.0 GHz.
+interaction. The engine is built with four lanes, so W is 100 and the engine completes
+eight interactions every 100 cycles at 1.0 GHz.
 
 The top, ``m2l_top``, is a spine between two rows of four tiles. From west to east the
 spine holds the input registers, the sequencer with its offset table, the moment
@@ -54,7 +54,9 @@ Levels and names
      - ``fakeregfile_128x64`` behind ``m2l_regfile_128x64``, one per lane
    * - Lanes per tile
      - ``LANES`` in ``m2l_pkg``
-     - 4, or 3 after trial synthesis, with one copy per lane
+     - 4. The tile also elaborates with 3, but the derivative unit writes exactly four
+       copies, and the broadcast's withhold rule and the drain merge are written for
+       four lanes, so LANES = 3 is not built.
    * - Compute clock
      - ``clk``
      - 1.0 ns in ``func``, 10 ns in ``shift``
@@ -68,20 +70,22 @@ Levels and names
      - ``func``, ``shift``
      - ``shift`` holds ``scan_en`` at 1 and runs both clocks at 100 MHz
 
-The macro inside every SRAM wrapper is ``u_macro``.
+The macro inside every SRAM wrapper is ``u_macro``. Each wrapper registers the macro's
+inputs and its read data beside the macro, so a read presented in cycle 0 returns its
+data in cycle 3.
 
 Data flow
 =========
 
 An interaction record names an entry of the offset table and, for each tile, a box of
 the current moment frame or "none". The sequencer reads the offset and passes the
-interaction to the seed, the feeder and the window queue. The seed forms 1/r, the
-per-order scale factors and the term weights. The recurrence builds orders 1 to 6 from
-the two orders below and writes every element into all the derivative copies. While
-the tiles run window i-1, the feeder sends each tile the 20 moments that window i
-needs. In window i the top reads each copy at its lane's element and broadcasts the
-result. The tiles multiply and accumulate, and at the end of a list their locals drain
-through the merge onto the local stream.
+interaction to the seed, the feeder and the window queue. The seed forms 1/r and the
+per-order scale factors. The recurrence builds orders 1 to 6 from the two orders below
+and writes every element into all the derivative copies. While the tiles run window
+i-1, the feeder sends each tile the 20 moments that window i needs. In window i the top
+reads each copy at its lane's element and broadcasts the result. The tiles multiply
+and accumulate, and at the end of a list their locals drain through the column buffers
+and the merge onto the local stream.
 
 Number formats
 ==============
@@ -149,54 +153,92 @@ Accuracy
 
 Each recurrence step keeps every product at full width and rounds once, half to even.
 An element therefore carries half an LSB of its own order plus the errors of the
-orders below it. An order's binary point must hold its largest element. Within order 6
-the plain derivatives spread by the factor k!, from 8 for (2, 2, 2) to 720 for
-(6, 0, 0), so the smallest elements of that order keep about 6.5 bits fewer than the
-largest. The elements also fall as 1/r^(n+1) against their fixed point, so far offsets
-keep fewer bits than near ones.
+orders below it. An order's binary point must hold its largest element, which over the
+standard interaction list is reached at r = 2. Within order 6 the plain derivatives
+spread by the factor k!, from 8 for (2, 2, 2) to 720 for (6, 0, 0), and all elements
+fall as 1/r^(n+1) against their fixed point.
+
+The reference model's float64 check (``model/check_float.py``) compares every element
+with a float64 evaluation of ∂^k(1/r). It runs 400 random offsets with 2 ≤ r ≤ 5.2 and
+the 189 offsets of the standard interaction list. The list offsets are the target box
+minus the source box with components -3 to 2, the target child sitting at the low
+corner of its parent. The table gives the worst error of each order relative to the
+order's largest element at the same offset, and in LSBs of the order. The 20,000-offset
+column is the same comparison over 20,000 random offsets from the check's generator
+and seed. Every figure is measured.
 
 .. list-table::
    :header-rows: 1
+   :widths: 8 10 14 16 16 16 20
 
    * - Order n
      - Fraction bits
-     - LSB
-     - Largest magnitude at r = 2, n! / 2^(n+1)
+     - Largest abs(D) over the list
+     - Worst relative error, 589 offsets
+     - Worst relative error, 20,000 offsets
+     - Worst error in LSBs, 589 offsets (at r = 2)
+     - Worst error in LSBs, 20,000 offsets with r > 4.5
    * - 0
      - 23
-     - 1.19e-7
      - 0.5
+     - 2.27e-5
+     - 2.26e-5
+     - 95
+     - 26
    * - 1
      - 22
-     - 2.38e-7
      - 0.25
+     - 6.77e-5
+     - 6.86e-5
+     - 71
+     - 9.0
    * - 2
      - 21
-     - 4.77e-7
      - 0.25
+     - 1.35e-4
+     - 1.68e-4
+     - 71
+     - 4.3
    * - 3
      - 20
-     - 9.54e-7
      - 0.375
+     - 2.70e-4
+     - 2.76e-4
+     - 95
+     - 2.6
    * - 4
      - 19
-     - 1.91e-6
      - 0.75
+     - 4.66e-4
+     - 5.78e-4
+     - 144
+     - 2.3
    * - 5
      - 18
-     - 3.81e-6
      - 1.875
+     - 1.32e-3
+     - 1.51e-3
+     - 259
+     - 2.3
    * - 6
      - 17
-     - 7.63e-6
      - 5.625
+     - 2.56e-3
+     - 3.33e-3
+     - 498
+     - 2.4
 
-The errors that result are measured by the reference model's float64 check. It
-compares every element with a float64 evaluation of ∂^k(1/r) for random offsets with
-2 ≤ r ≤ 5.2 and for the 189 offsets of the standard interaction list, and reports the
-worst error of each order relative to the order's largest element and in LSBs. It
-also compares the contracted potential with a float64 evaluation of the same
-truncated expansion.
+At small r the seed dominates. One Newton step leaves 1/r low by up to 2.3e-5, which is
+95 LSB of order 0 at r = 2, and the recurrence amplifies it about 30 times by order 6
+along an axis. Far offsets are limited by the fixed binary points instead. At the
+list's far corner, offset (-3, -3, -3) with r = 5.2, the largest order-6 element is
+only about 205 LSB, so a single LSB there is already 4.9e-3 of the largest element.
+Every largest element is at least a factor of 2 below the format's limit.
+
+The same check contracts random charges through the model and compares the potential
+with a float64 evaluation of the same truncated expansion. The two agree to 4.7e-5 of
+sum(abs(q)) / abs(R) over 200 trials on the list offsets. The order-3 truncation itself
+is at most 9.6e-3 of sum(abs(q)) / abs(R) against the direct sum.
 
 Accumulator bound
 -----------------
@@ -205,6 +247,10 @@ Moments and derivatives are at least -2^23, so a product is at most 2^46 in
 magnitude. A sum of 2^17 - 1 products is at most 2^63 - 2^46 and fits the 64-bit
 accumulator exactly. Each interaction adds 20 products to every local, so a list is
 exact for up to 6,553 interactions. A longer list wraps modulo 2^64 without any flag.
+
+The testbench's ``bound`` run drives the largest products the formats allow near
+r = 2. It runs one list of 6,553 interactions at offset (2, 0, 0) with every moment at
+-2^23. The largest accumulator reaches 2^57.26, below the 2^63 limit.
 
 Sequencer
 =========
@@ -215,34 +261,56 @@ on them strictly in link order.
 * A table write stores its offset in ``u_offset_ram`` at the record's index.
 * An interaction reads its offset from the table. Because the table is read and
   written in link order, the interaction sees the table as it stands when the
-  interaction is accepted. The sequencer numbers the interactions from 0 after the
-  compute reset and pushes the offset, the slots and the list flags to three queues:
-  the seed and recurrence, the feeder, and the window queue. An interaction is the
-  first of its list when the interaction before it ended a list, or when it is the
-  first since the reset.
+  interaction is accepted. The sequencer pushes the offset, the slots and the list
+  flags to three queues: the seed and recurrence, the feeder, and the window queue. An
+  interaction is the first of its list when the interaction before it ended a list, or
+  when it is the first since the reset.
 * A frame swap waits until the fill buffer holds a complete frame and the feeder has
   sent the moments of every interaction before the swap. It then exchanges the two
-  buffers, and the new fill buffer is empty. Records behind a waiting swap wait too.
+  buffers, and the new fill buffer is empty.
 * A reserved record is taken and ignored.
 
-``rec_ready`` is low while a queue is full, while a swap waits, and while
-``CTRL.HOLD`` is set. The interaction number selects the copy slot (number mod 3), the
-workspace area (number mod 2) and the moment bank of the window (number mod 2).
+.. list-table::
+   :header-rows: 1
+   :widths: 30 15 55
 
-Window i starts when the derivatives of interaction i are complete in its copy slot,
-its moments have been sent to every tile, and window i-1 has issued its last valid
-cycle. The window queue gives each window ``ctl_first`` (the interaction is the first
-of its list) and ``ctl_last`` (it ends its list).
+   * - Queue
+     - Entries
+     - Contents
+   * - Record queue
+     - 4
+     - Records from the link, one gated register each
+   * - Offset queue
+     - 2
+     - Offsets for the seed, counting table reads in flight
+   * - Feed queue
+     - 2
+     - Slot fields for the feeder
+   * - Window queue
+     - 3
+     - ``ctl_first`` and ``ctl_last`` of each window
+
+The head of the record queue stops while an interaction finds the offset, feed or
+window queue full, and while a swap waits. ``rec_ready`` is low while ``CTRL.HOLD`` is
+set and while the record queue has no room for the records already on their way, so
+records behind a waiting head are taken until the record queue is full.
+
+Interactions are counted from 0 after the compute reset, in link order. Interaction k
+uses copy slot k mod 3, recurrence context k mod 2 and moment bank k mod 2. Window i
+starts when the derivatives of interaction i are complete in its copy slot, its moments
+have been sent to every tile, and window i-1 is issuing its last valid cycle.
 
 Seed
 ====
 
-The seed turns an offset into the order-0 derivative D0, the six scale factors R_n of
-about 2^25 / (n r²), and the 18 term weights a·x, b·y and c·z for a, b, c = 1 to 6. It
-runs ahead of the recurrence, needs one offset per window at most, and is not part of
-the recurrence loop. Every step is an exact integer operation. ``>>`` is an arithmetic
-shift that rounds toward minus infinity, and ``RNE(v, k)`` shifts v right by k bits
-rounding half to even, or left by -k bits when k is negative.
+Reciprocal square root
+----------------------
+
+The seed turns an offset into the order-0 derivative D0 and the six scale factors R_n of
+about 2^25 / (n r²). It runs ahead of the recurrence, takes one offset at a time, and is
+not part of the recurrence loop. Every step is an exact integer operation. ``>>`` is an
+arithmetic shift that rounds toward minus infinity, and ``RNE(v, k)`` shifts v right by
+k bits rounding half to even, or left by -k bits when k is negative.
 
 ::
 
@@ -268,6 +336,52 @@ n = 1 to 6. One Newton step from this table leaves y1 below 2^29 / sqrt(m) by a
 relative error of at most about 1.5 · 2^-16. For r ≥ 2, s is at least 2^26, so the
 shifts of D0 and R_n are both right shifts.
 
+Step program
+------------
+
+The seed is a step program around one 17 x 17 multiplier with three stages (operand
+registers, product, 64-bit accumulate) and a rounder that shifts right by 0 to 30
+places, half to even. A product issued in step k reaches the accumulator at the end of
+step k + 2, so a step that reads the accumulator comes three steps after the last
+product it needs. Wide operands are split into 17-bit pieces and their products are
+added at the matching shift.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Step
+     - Work
+   * - 0 to 2
+     - x², y² and z² into the accumulator
+   * - 5
+     - Load s into the mantissa register
+   * - 6
+     - Normalize, two bits a cycle, until bit 31 or 30 is set. The step repeats once
+       for every 2-bit shift j (at most 15).
+   * - 7
+     - Look up Y0
+   * - 8, 9 and 12
+     - M · Y0
+   * - 13 to 15 and 18
+     - M · Y0 · Y0, then h
+   * - 19, 20 and 23
+     - Y0 · h, then y1
+   * - 24 to 26 and 29
+     - y1², then W
+   * - 30
+     - Wait until the next recurrence context is free, then write the offset into it
+       and start y1 · 64
+   * - 31 to 43
+     - Finish y1 · 64, then W · C_n for n = 1 to 6, two products each
+   * - 34 to 46, even steps
+     - Round and write D0 at step 34 and R_n at step 34 + 2n
+
+If the seed takes an offset at the end of cycle 0, it reaches step 30 in cycle 31 + j.
+For 2 ≤ r < 8, j is 1 or 2. With a free context it writes the offset in that cycle,
+D0 four cycles later and R_n 4 + 2n cycles later. It takes the next offset 17 cycles
+after step 30.
+
 Recurrence
 ==========
 
@@ -287,11 +401,13 @@ k = (a, b, c) of order n = 1 to 6:
    T  = (2n-1)*S1 + (n-1)*S2*2^11
    D(a,b,c) = RNE(-T * R_n, 38), wrapped to 24 bits signed
 
-Terms with a zero weight are left out. The order n-1 terms carry the weights k_i x_i,
-which the seed forms once per offset, and the order n-2 terms the small integers
-k_i (k_i - 1), which are 2, 6, 12, 20 or 30. S1 has 36 - n fraction bits and S2 has
-25 - n, hence the factor 2^11. S1, S2 and T are exact. T fits 46 bits and T · R_n
-fits 70 bits, both signed. D(0, 0, 0) is D0 from the seed.
+Terms with a zero weight are left out. The pipeline folds the order weights into the
+term factors before the operands arrive. The order n-1 terms use the factors
+-(2n-1) k_i x_i, formed from the offset held in the context, and the order n-2 terms
+the weights -(n-1) k_i (k_i - 1), with k_i (k_i - 1) equal to 2, 6, 12, 20 or 30. S1
+has 36 - n fraction bits and S2 has 25 - n, hence the factor 2^11. S1, S2 and T are
+exact. T fits 46 bits and T · R_n fits 70 bits, both signed. D(0, 0, 0) is D0 from the
+seed.
 
 Element order and words
 -----------------------
@@ -302,97 +418,215 @@ e(k) = n(n+1)(n+2)/6 + position within the order, so orders 0 to 6 start at indi
 0, 1, 4, 10, 20, 35 and 56 and end at 83. Moments and locals use the same order for
 indices 0 to 19.
 
-The workspaces are banked by order parity. ``u_work_even`` holds orders 0, 2 and 4,
-``u_work_odd`` holds orders 1, 3 and 5, and each bank holds both offsets in flight in
-separate areas, selected by the interaction number mod 2. Order 6 is read by no later
-order and need not be written to a workspace. Within an order, two consecutive
-elements share a word, with positions 2w and 2w + 1 of the order in bits [23:0] and
-[47:24] of the order's word w. An order with an odd count leaves the upper half of
-its last word unused. Orders 0 to 6 take 1, 2, 3, 5, 8, 11 and 14 words.
+Order n sits in ``u_work_even`` when n is even and in ``u_work_odd`` when n is odd.
+Each workspace holds two contexts, and context i uses words 32i to 32i + 31. Within an
+order, position p of the order is in word offset + floor(p / 2), in bits [23:0] for even
+p and [47:24] for odd p. Every result is written alone, under the write mask, in the
+cycle it is rounded, so that the first element of a word never waits for its partner.
+Order 6 is read by no later order and goes only to the copies.
 
-Every result is written alone, under the write mask, in the cycle it is rounded, so
-that the first element of a word never waits for its partner.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Workspace
+     - Order
+     - Word offset in the context
+     - Words
+   * - ``u_work_even``
+     - 0
+     - 0
+     - 1
+   * - ``u_work_even``
+     - 2
+     - 1
+     - 3
+   * - ``u_work_even``
+     - 4
+     - 4
+     - 8
+   * - ``u_work_odd``
+     - 1
+     - 0
+     - 2
+   * - ``u_work_odd``
+     - 3
+     - 2
+     - 5
+   * - ``u_work_odd``
+     - 5
+     - 7
+     - 11
 
 Operand streams
 ---------------
 
-Order n reads order n-1 from one bank and order n-2 from the other, so both operand
-streams run in the same cycle. Each stream reads its order word by word in canonical
-order, and row buffers keep the rows that the current element needs. Element
-(a, b, c) of order n uses rows c and c-1 of order n-1 and rows c and c-2 of order n-2,
-where a row is the set of elements with one value of c. The streams therefore keep
-the last two rows of order n-1 and the last three rows of order n-2, at most 6 and 5
-elements a row.
-
-Each word is read once for every order that uses it. An offset needs 273 operands
-(132 from the even bank and 141 from the odd one) and 49 word reads (24 even and
-25 odd), against the 100 reads that each bank can give in a window.
-
-Issue and loop latency
-----------------------
-
-One element issues a cycle across both offsets in flight, 84 in every 100 cycles
-including D0. The younger offset has issue priority, because its low orders are bound
-by the loop latency and the older offset's high orders are not. Whole orders are the
-unit of dependency, so the first element of order n of an offset issues only when the
-last element of its order n-1 can be read.
-
-The loop latency of an element runs from the cycle in which the workspace read that
-completes its operands is requested to the first cycle in which a read of its own word,
-requested then, returns it. It must be at most 10 cycles. The wrapper takes 3 cycles
-from a read request to its data, and a word written with data presented in cycle t can
-be read by a request in cycle t + 1. The loop then divides as follows.
+Order n reads order n-1 from one workspace and order n-2 from the other. Six operand
+streams feed element (a, b, c) of order n without row buffers. An unused operand reads
+as zero.
 
 .. list-table::
    :header-rows: 1
-   :widths: 70 30
+   :widths: 18 10 72
 
-   * - Part
-     - Cycles
-   * - Workspace read, request to data
-     - 3
-   * - Operand select, term multiplies, sums, scaling by R_n, rounding, write data
-     - 7
-   * - Loop latency, read request to dependent read request
-     - 10
+   * - Operand
+     - Used when
+     - Source
+   * - X1 = D(a-1, b, c)
+     - a ≥ 1
+     - A stream over order n-1. At an even position it reads the word, uses the low
+       half and keeps the high half. At an odd position it uses the kept half.
+   * - X2 = D(a, b-1, c)
+     - b ≥ 1
+     - The X1 operand of the context's previous element
+   * - X3 = D(a, b, c-1)
+     - c ≥ 1
+     - A second stream over all of order n-1 that keeps a whole word. It reads its
+       word when it needs an even position. When X1 reads in that step, X3 reads one
+       step early instead.
+   * - Y1 = D(a-2, b, c)
+     - a ≥ 2
+     - A stream over order n-2, like X1
+   * - Y2 = D(a, b-2, c)
+     - b ≥ 2
+     - The Y1 operand of the context's element two steps back
+   * - Y3 = D(a, b, c-2)
+     - c ≥ 2
+     - A stream over order n-2 that runs an odd distance, 2(n - c) + 1 positions,
+       behind Y1, so the two never read in the same step
 
-An RTL assertion checks the loop latency of every element. A wait for an issue slot
-between an element's operand read and its issue delays its dependants but does not
-count as loop latency.
+Each step therefore reads at most one word from each workspace. An offset needs 48
+word reads from the even workspace and 50 from the odd one for 132 and 141 operands,
+2.79 operands a word read. Each context keeps 192 bits of stream registers. You can
+print every element's positions and reads with
+``python3 model/recurrence_schedule.py --table``.
 
-An offset enters the recurrence when its seed is done, fewer than two offsets are in
-flight and its copy slot is free. In steady state an offset enters every 100 cycles,
-and its window must end before the offset three later enters, so an offset has about
-195 cycles from entry to its last copy write. Followed cycle by cycle with the younger
-offset first, the rules above give about 170 cycles in steady state (estimate). With
-the older offset first, the span grows by about one cycle for every offset until the
-window pitch passes 100.
+Schedule
+--------
+
+Two contexts hold two offsets in flight. Offset k uses context k mod 2 and copy slot
+k mod 3. One element issues a cycle, and the younger context has priority because its
+low orders are bound by the loop and the older context's high orders are not. Whole
+orders are the unit of dependency. After the last element of an order, the context
+waits 9 cycles, so its next order issues 10 cycles later.
+
+An offset starts when all of the following hold, and issues its first element in the
+cycle after the start.
+
+* The seed has written its D0 into the context.
+* Fewer than three copy slots are held. A slot is held from an offset's start until the
+  broadcast's ``slot_free`` pulse for it.
+* The older context is idle or has issued 54 elements.
+
+A context is free for the seed's next offset 7 cycles after its last issue, when the
+last element has read its scale factor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Issue cycles, relative to the offset's first issue
+   * - Lone offset
+     - Orders 0 to 6 at 0, 10 to 12, 22 to 27, 37 to 46, 56 to 70, 80 to 100 and 110
+       to 137. The last write is presented in cycle 146.
+   * - Steady state
+     - Orders 0 to 5 at 0, 10 to 12, 22 to 27, 37 to 46, 56 to 70 and 80 to 101, and
+       order 6 at 113 to 171. The last write is presented in cycle 180.
+
+In steady state the period repeats every 100 cycles. Relative to the younger offset's
+first issue, the younger offset issues at 0, 10 to 12, 22 to 27, 37 to 46, 56 to 70 and
+80 to 99. The older offset issues its element 55 at 1, elements 56 onwards at 13 to 21,
+28 to 36 and 47 to 55, and element 83 at 71. Cycles 2 to 9 and 72 to 79 are idle, which
+gives 84 issues in every 100 cycles.
+
+Pipeline
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 75
+
+   * - Cycle
+     - Stage
+     - Work
+   * - 0
+     - Issue
+     - Choose a context and present the workspace reads
+   * - 1
+     -
+     - Pick the context's offset and form the weights -(2n-1)k and -(n-1)k(k-1)
+   * - 2
+     -
+     - Form the factors -(2n-1)k · x for the three axes
+   * - 3
+     - Gather
+     - The read data arrives. Pick the six operands.
+   * - 4
+     -
+     - Six half products (23 x 12) and three pair products (9 x 24)
+   * - 5
+     -
+     - Sum -T in 46 bits and fetch R_n
+   * - 6
+     -
+     - Multiply -T by R_n in three 8-bit slices, adding 2^37 to the lowest
+   * - 7
+     -
+     - Sum the slices modulo 2^62
+   * - 8
+     -
+     - Clear the lowest result bit if bits [37:0] are all zero (round half to even).
+       Take D0 for order 0.
+   * - 9
+     - Write
+     - Present the write to the workspace and to all four copies
+
+The workspace samples the operand read at the end of cycle 1. The write presented in
+cycle 9 lands at the end of cycle 10, and a dependent read presented in cycle 10 is
+sampled at the end of cycle 11. The loop is therefore 10 cycles from read sample to
+dependent read sample, which matches the 10-cycle order step above. A loop of 11 cycles
+would stretch the windows to 105 cycles.
+
+RTL assertions check that no element issues within 9 cycles of an element of the two
+orders below it in the same context, that every write is presented exactly 9 cycles
+after its reads, that each step reads one word at most from each workspace, that a
+scale factor is written before its order uses it, and that offsets complete in order.
+
+Completion
+----------
+
+``der_ready`` is a one-cycle pulse for each offset, in order, in the cycle after the
+write of its element 83 is presented. A copy read presented in that cycle already
+returns the new data. In steady state an offset spans 181 cycles from its first issue
+to its last write, and ``der_ready`` comes 198 cycles after its copy slot was freed. For
+the first offset after a reset, ``der_ready`` comes 219 cycles after the seed takes the
+offset. To keep 100-cycle windows, offset k must be offered to the seed no later than
+75 cycles after window k-3 starts.
 
 Derivative copies
 =================
 
-Every result is written into all LANES copies, one copy per lane. Two offsets are in
+Every result is written into all four copies, one copy per lane. Two offsets are in
 the recurrence while the lanes read a third, so each copy rotates three slots of 42
-words (126 of its 128 words). The slot of an interaction is s = interaction number
-mod 3. Element e sits in word 42s + floor(e/2), in bits [23:0] when e is even and
-[47:24] when e is odd. Bits [63:48] are unused. Each result is written as it is
-rounded, under the write mask, so words 0 and 17, whose halves belong to different
-orders, need no special case.
+words (126 of its 128 words). Element e of slot s sits in word 42s + floor(e/2), in bits
+[23:0] when e is even and [47:24] when e is odd. Bits [63:48] are unused. Each result is
+written as it is rounded, under the write mask, so words 0 and 17, whose halves belong
+to different orders, need no special case.
 
-The lanes read the slot of the current window, and the recurrence writes the other
-two. An offset enters the recurrence only after the window three interactions before
-it has issued its last valid cycle, so a copy word is never written before its last
-read.
+The lanes read the slot of the current window, and the recurrence writes the other two.
+The broadcast pulses ``slot_free`` in the cycle after it presents a window's last copy
+read, and an offset starts only while fewer than three slots are held, so a copy word
+is never written before its last read.
 
 Moment feeder
 =============
 
 Two buffers, ``u_moment_ram0`` and ``u_moment_ram1``, alternate as the fill buffer,
 which takes the moment stream, and the read buffer, which feeds the tiles. A frame
-holds up to 34 boxes packed at 480 bits a box, 255 words, and ``mom_tlast`` ends it.
-After ``mom_tlast`` the fill buffer is full and ``mom_tready`` stays low until a swap
-has been executed. After a compute reset buffer 0 is the fill buffer and both are
-empty.
+holds up to 34 boxes packed at 480 bits a box, 255 words. The feeder keeps the moment
+port closed while the fill buffer is full (see *Columnar-M2L interface*, Buffers and
+swaps).
 
 During window i-1 the feeder reads the boxes that interaction i names from the read
 buffer, eight SRAM reads a box, converts them to two moments a word and sends each
@@ -412,13 +646,17 @@ Broadcast
 
 In valid cycle c of a window, lane l works on product p = l·W + c, which is local
 j = floor(p / 20) and moment i = p mod 20. Copy l is read at element
-e(k_j + k_i), and ``der_data`` carries the LANES elements, lane l in bits
+e(k_j + k_i), and ``der_data`` carries the four elements, lane l in bits
 [24l + 23 : 24l]. ``der_valid`` marks the valid cycles, ``der_first`` the first valid
 cycle of the window, and ``ctl_first`` and ``ctl_last`` qualify the window with
 ``der_first``. The broadcast is registered at the copy outputs, in the spine centre,
 again at each tile column and at each tile's input. The markers travel with the data,
 so tiles need not see them in the same cycle. A withheld cycle is a cycle with
 ``der_valid`` low, and the window then takes more than W cycles.
+
+The broadcast decides the start of the next window and counts ``der_ready`` in the
+cycle it arrives. In steady state the recurrence writes the last element of a slot
+only two cycles before a back-to-back window start needs it.
 
 Tile
 ====
@@ -475,8 +713,11 @@ Ports
      - 2, 2
      - Chain 0 on ``clk``, chain 1 on ``ring_clk``
 
-Every tile input is registered at the tile input, and every output comes from a
-register.
+The broadcast, feed and ``tile_id`` inputs are registered at the tile input, and the
+ring bytes pass through the node's one register stage. ``drn_ready`` is the one input
+used ahead of a register, in the drain's load enable, because the drain must know in the
+same cycle whether its word was taken. The top drives it from a register. Every output
+comes from a register, and ``ring_out_valid`` is also gated with the raw ``ring_rst_n``.
 
 MAC schedule
 ------------
@@ -485,51 +726,45 @@ The tile has LANES 24 x 24 signed multipliers. It counts valid cycles c = 0 to W
 from ``der_first``. In valid cycle c, lane l forms p = l·W + c and, when p < 400,
 multiplies moment i = p mod 20 of the window's bank by its ``der_data`` element and
 adds the product into local j = floor(p / 20). Lanes act only on valid cycles.
-Products are pipelined through two or three multiplier stages, set by synthesis, and
-one accumulate stage.
 
-With four lanes W = 100, and lane l owns locals 5l to 5l + 4. Local 5l + g takes its
-20 products in cycles 20g to 20g + 19. Each lane owns its own locals, so the products
-of one local never meet in one cycle.
+With four lanes lane l owns locals 5l to 5l + 4, and local 5l + g takes its 20
+products in cycles 20g to 20g + 19. Each lane owns its own locals, so the products of
+one local never meet in one cycle. All four lanes start on moment 0 and share one
+moment multiplexer and one set of counters.
 
-With three lanes W = 134, and locals 6 and 13 are split between two lanes.
+Cycle t below is the cycle in which a valid word is on the tile pins.
 
 .. list-table::
    :header-rows: 1
+   :widths: 10 55 35
 
-   * - Lane
-     - Valid cycles
-     - Products
-   * - 0
-     - 0 to 119
-     - Locals 0 to 5
-   * - 0
-     - 120 to 133
-     - Local 6, moments 0 to 13
-   * - 1
-     - 0 to 5
-     - Local 6, moments 14 to 19, into lane 1's partial register
-   * - 1
-     - 6 to 125
-     - Locals 7 to 12
-   * - 1
-     - 126 to 133
-     - Local 13, moments 0 to 7
-   * - 2
-     - 0 to 11
-     - Local 13, moments 8 to 19, into lane 2's partial register
-   * - 2
-     - 12 to 131
-     - Locals 14 to 19
-   * - 2
-     - 132 to 133
-     - Idle
+   * - Cycle
+     - Work
+     - Registered at the end
+   * - t
+     - Pins
+     - Input registers
+   * - t+1
+     - Window count, moment index, bank select, 40:1 moment multiplexer
+     - Operands, valid, slot and the write, merge and finish flags
+   * - t+2
+     - Four 12 x 12 partial products
+     - 4 x 24 bits
+   * - t+3
+     - Sum to a 48-bit product, decode the slot one-hot
+     - Product, enable and keep
+   * - t+4
+     - Accumulate the kept or zero base plus the product
+     - Accumulator (gated clock) and its pending flag
+   * - t+5
+     - Drain pointer, 20:1 local multiplexer, load if the drain register is free
+     - ``drn_data``, ``drn_local``, ``drn_valid``
 
-The segment of a split local at the start of the window is summed in a 64-bit partial
-register of its lane, and the partial sum is added to the local once, together with
-the first product of the other segment (cycle 120 for local 6, cycle 126 for local 13).
-A split local's accumulator is therefore first touched late in the window, which
-keeps it out of the drain's way (see Drain).
+With LANES = 3 (W = 134, not built) locals 6 and 13 are split. Lane 1 forms moments 14
+to 19 of local 6 in cycles 0 to 5, and lane 2 forms moments 8 to 19 of local 13 in
+cycles 0 to 11, each into a 64-bit partial register of its own. The owner lane adds the
+partial sum once, together with its first product of the local (cycle 120 for local 6,
+cycle 126 for local 13). The tile passes its unit test in this form.
 
 Accumulators and moment banks
 -----------------------------
@@ -540,33 +775,85 @@ adds. Each of the 20 accumulators sits behind its own clock gate, enabled in the
 cycles in which that local is written.
 
 The tile holds two moment banks of 20 × 24 bits. A feed word writes bank ``mfd_bank``
-at pair index given by a counter that advances on every ``mfd_valid`` and wraps at 10.
-A window reads the bank equal to the tile's window parity, which is 0 after the
-compute reset and toggles at every ``der_first``. Window 0 reads bank 0, window 1 bank
-1, and so on.
+at the pair index given by a counter that advances on every ``mfd_valid`` and wraps at
+10. Each of the 20 pair registers sits behind its own clock gate, which saves about
+1,900 hold multiplexers. A window reads the bank equal to the tile's window parity,
+which is 0 after the compute reset and toggles at every ``der_first``. Window 0 reads
+bank 0, window 1 bank 1, and so on.
+
+The tile has 40 clock gates, 20 for the moment pairs and 20 for the accumulators.
 
 Drain
 =====
 
 In a window with ``ctl_last``, a local is ready to drain once its last product is in.
-With G = ceil(20 / LANES), which is 5 with four lanes and 7 with three, the g-th local
-of lane l is j = G·l + g, and the locals finish in order of g. Group g is the g-th
-local of every lane of every tile. Each tile offers its locals on ``drn_*`` in the
-order (g, l), skipping j ≥ 20, with ``drn_local`` = j. Each tile's drain runs through a
-register at its tile column along the spine, not over the tiles, to the merge at the
-east end. The merge takes one word a cycle in the fixed order (g, t, l) and passes it
-to the ``loc_*`` output registers. The stream order and the ``loc_tlast`` rule are
-given in *Columnar-M2L interface*, Local stream.
+The g-th local of lane l is j = 5l + g, and group g is the g-th local of every lane of
+every tile. Each tile offers its locals on ``drn_*`` in the order (g, l) with
+``drn_local`` = j, through one drain register. The merge sends one word a cycle in the
+fixed order (g, t, l) to the ``loc_*`` output registers. The stream order and the
+``loc_tlast`` rule are given in *Columnar-M2L interface*, Local stream.
 
-The next list's first window starts at once. Cycle 20g is the first valid cycle in
-which any local of group g is written. With four lanes local 5l + g is written first
-at cycle 20g. With three lanes group g (g < 6) is written first at cycles 20g, 20g + 6
-and 20g + 12 in lanes 0, 1 and 2, and group 6 at cycles 120 and 126. In a window with
-``ctl_first``, the top therefore withholds valid cycle c = 20g, for g = 0 to G-1,
-until the merge has taken every word of group g of the previous list end from every
-tile. A word that the merge has taken no longer depends on the accumulator. When the
-local stream is held off, the withheld cycles stop the windows, the queues fill and
-``rec_ready`` falls.
+A word can leave the tile 6 cycles after the pin cycle of its local's last product.
+Counting window cycles at the tile pins, with no idle cycles and ``drn_ready`` high, the
+drain register takes group g's words at the end of cycles 20g + 24 + l, and they are on
+``drn_*`` in cycles 20g + 25 to 20g + 28, in lane order. An RTL assertion in the tile
+checks that no local is written again before it has been drained, and one in the merge
+checks the drain order.
+
+Each tile's drain runs along the spine, not over the tiles, into a buffer at its tile
+column. The buffers hold 2 words for tiles 0, 1, 2 and 4, and 4 words for tiles 3, 5, 6
+and 7, and each drives ``drn_ready`` from a register. Two merge stages at columns 1 and
+3, each a register with a skid entry, take the words in merge order. The stage at
+column 1 serves columns 0 and 1. The stage at column 3 passes those words on and serves
+columns 2 and 3. The output registers at the east end have a skid entry as well, and
+``loc_tready`` drives their load enable directly.
+
+The next list's first window starts at once. Its first product of a local, in cycle c,
+rewrites the accumulator at the edge that ends cycle c + 4, and cycle 20g is the first
+valid cycle that writes any local of group g. In a window with ``ctl_first``, the top
+therefore withholds valid cycle 20g, for g = 0 to 4, until every tile has handed every
+word of group g of the previous list end to its column buffer. A word in a column buffer
+no longer depends on the accumulator. Cycle 20g may issue two edges after the edge that
+takes the group's last word from the last tile. When the local stream is held off, the
+withheld cycles stop the windows, the queues fill and ``rec_ready`` falls.
+
+The column buffers are there for throughput. The merge reaches the late tiles of its
+order last, and with one drain register per tile their last groups left the tiles too
+late. The plain withhold rule then withheld 11 to 20 cycles at every list end, and the
+workload ran at 100.08 to 100.57 cycles an interaction. The deeper buffers let tiles 3,
+5, 6 and 7 hand over a whole group ahead of their turn. Tile 4 needs only two entries
+because the first merge stage can hold two more of its words.
+
+Top latencies
+=============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - From, to
+     - Cycles
+   * - Record taken at ``rec_*``, offset offered to the seed (queues empty)
+     - 6
+   * - Offset taken by the seed, ``der_ready``
+     - about 220 (219 after a reset)
+   * - ``der_ready``, window start decision
+     - 0 (same cycle)
+   * - Window start decision, first copy read presented
+     - 1
+   * - Window cycle decided, ``der_data`` at the tile pins
+     - 6 (5 after the copy read)
+   * - Record taken, ``der_first`` at the tile pins (pipeline empty)
+     - about 232
+   * - Last feed word sent, earliest window start
+     - 2
+   * - Word taken on ``drn_*``, ``loc_tvalid`` high (when its turn in the merge order
+       has come)
+     - 3 for columns 0 and 1, 2 for columns 2 and 3
+   * - Last word of group g taken from a tile, cycle 20g may issue
+     - 2 edges
+   * - Last copy read presented, ``slot_free``
+     - 1
 
 Ring
 ====
@@ -576,8 +863,9 @@ The configuration ring is an 8-bit daisy chain on ``ring_clk``. It runs from the
 n3 (positions 1 to 4), nodes s0 to s3 (positions 5 to 8) and an output register to the
 ``ring_out`` pins, one register stage a node. A node decodes each frame as it passes,
 replaces the read data and status bytes of frames addressed to it and passes every
-other byte unchanged. The frame format, the timing rules and the register map are
-given in *Columnar-M2L interface*, Configuration ring.
+other byte unchanged. It ignores header bits [6:4] and sends idle bytes as 0. The frame
+format, the timing rules and the register map are given in *Columnar-M2L interface*,
+Configuration ring.
 
 Each node has a ring half on ``ring_clk`` and a ``clk`` half. Registers in the
 ``ring_clk`` domain are accessed directly. Registers in the ``clk`` domain are reached
@@ -587,20 +875,46 @@ data held stable while the acknowledge is high. The idle state of the handshake,
 request and acknowledge low, is the reset state of both halves, so a reset of either
 half while idle raises no request and repeats no transfer.
 
-The ring half raises a read request in the cycle after byte 1 and a write request in
-the cycle after byte 2, and only if its synchronized acknowledge is low. It puts the
-read data into byte 4 and the taken bit into byte 5 only if the synchronized
-acknowledge is high by then, and drops the request after byte 5 either way. While
-``rst_n`` is asserted the ``clk`` half never acknowledges, so ``clk``-domain accesses
-come back not taken. After its reset the ``clk`` half is not armed and takes no request
-until it has seen the request low. A request that was raised while the ``clk`` half
-was in reset has already been reported as not taken, and this rule keeps it from
-acting later.
+Edge E_k below is the ``ring_clk`` edge at which the node's register takes byte k of a
+frame. A passing byte leaves the node in the cycle after its edge.
 
-After a ring reset, the top's ring input passes no byte into the chain until it has
-sampled ``ring_in_valid`` low, so a frame cut by the end of the reset never enters the
-chain. After its reset, and after the sixth byte of an over-long frame, every node
-ignores the bytes it receives, passing them unchanged, until it has seen valid low.
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Edge
+   * - Ring-domain write lands
+     - E2
+   * - Ring-domain read data enters byte 4
+     - E4
+   * - ``clk``-domain read request rises
+     - E1. The acknowledge must be in the first synchronizer flop at E2, so that it is
+       seen at E4.
+   * - ``clk``-domain write request rises
+     - E2. The acknowledge must be in the first synchronizer flop at E3, so that it is
+       seen at E5.
+   * - Taken bit decided
+     - E4 for a read, E5 for a write
+   * - Request falls
+     - E5, or earlier if valid falls inside the frame
+   * - Acknowledge low again
+     - About E7, so a frame after one idle cycle is served
+
+The ``clk`` half therefore has one ring period to answer. It needs about 2.2 ns in
+simulation, the two synchronizer flops and the access. A request is raised only while
+the synchronized acknowledge is low. While ``rst_n`` is asserted the ``clk`` half never
+acknowledges, so ``clk``-domain accesses come back not taken. After its reset the
+``clk`` half is not armed and takes no request until it has seen the request low. A
+request that was raised while the ``clk`` half was in reset has already been reported
+as not taken, and this rule keeps it from acting later.
+
+After ``ring_rst_n`` rises, the synchronizer releases at the second edge, a node stops
+ignoring bytes at the third edge if valid is low, and the first byte can be taken at the
+fourth. The top's ring input passes no byte into the chain until it has sampled
+``ring_in_valid`` low, so a frame cut by the end of the reset never enters the chain.
+After its reset, and after the sixth byte of an over-long frame, every node ignores the
+bytes it receives, passing them unchanged, until it has seen valid low.
 
 Resets
 ======
@@ -615,36 +929,26 @@ asynchronous reset. Data registers that are always written before they are read 
 no reset. ``test_mode`` bypasses the synchronizer so that scan capture controls the
 reset from the pin.
 
-The raw resets are used asynchronously only at four port gates next to the pins.
-``mom_tready``, ``rec_ready`` and ``loc_tvalid`` are ANDed with ``rst_n``, and
-``ring_out_valid`` with ``ring_rst_n``. These pins fall with the reset pin and not two
-or three edges later, and the path from each reset pin to its gates is bounded by a
-``set_max_delay``. Because every level synchronizes for itself, two levels can leave
-reset one edge apart. This is harmless, because nothing passes between the levels in
-the first cycles after a release.
+The raw resets are used asynchronously only at port gates next to the pins. At the top
+``mom_tready``, ``rec_ready`` and ``loc_tvalid`` are ANDed with ``rst_n`` and
+``ring_out_valid`` with ``ring_rst_n``, and every tile ANDs its ``ring_out_valid`` with
+``ring_rst_n``. These outputs fall with the reset pin and not two or three edges later,
+and the path from each reset pin to its gates is bounded by a ``set_max_delay``.
+Because every level synchronizes for itself, two levels can leave reset one edge apart.
+This is harmless, because nothing passes between the levels in the first cycles after a
+release.
 
-A reset of the compute domain alone does the following.
+A reset of the compute domain alone returns every ``clk``-domain register to its reset
+value. The record queues are empty, both moment buffers are empty with buffer 0
+filling, no list is open, the interaction number, window parity and counters are 0, and
+``CTRL.HOLD`` is clear. The SRAMs are not cleared. The ring keeps passing traffic.
 
-* ``mom_tready``, ``rec_ready`` and ``loc_tvalid`` fall at once.
-* Every ``clk``-domain register returns to its reset value. The record queues are
-  empty, both moment buffers are empty with buffer 0 filling, no list is open, the
-  interaction number, window parity and counters are 0, and ``CTRL.HOLD`` is clear.
-* Records, moments and locals in flight are lost. The SRAMs are not cleared, but you
-  must write the offset table and a moment frame again before you use them.
-* The ring keeps passing traffic. ``clk``-domain registers come back not taken while
-  the ``clk`` half is in reset and never take effect later. ``ring_clk``-domain
-  registers work as usual.
+A reset of the ring domain alone returns the ring halves to their reset values. Frames
+in the chain are lost and the ``SCRATCH`` registers read 0. The ``clk``-domain registers
+keep their values, ``CTRL.HOLD`` included, and the compute logic runs on.
 
-A reset of the ring domain alone does the following.
-
-* ``ring_out_valid`` falls at once and stays low while ``ring_rst_n`` is asserted.
-* The ring halves return to their reset values, frames in the chain are lost and the
-  ``SCRATCH`` registers read 0.
-* The ``clk``-domain registers keep their values, ``CTRL.HOLD`` included, and the
-  compute logic runs on.
-
-The first cycle in which each port can take a transfer after each reset is given in
-*Columnar-M2L interface*, Resets.
+What each port does during and after each reset is given in *Columnar-M2L interface*,
+Resets.
 
 Clock gating and scan
 =====================
@@ -652,7 +956,22 @@ Clock gating and scan
 Clock gates are ``ICGx1_ASAP7_75t_R`` cells behind the ``m2l_clock_gate`` wrapper. The
 wrapper turns its clock on while its domain's synchronized reset is asserted, so that
 gated registers take their synchronous reset, and drives the cell's SE pin from
-``scan_en``.
+``scan_en``. Port registers run on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Level
+     - Gates
+     - Gated registers
+   * - Tile
+     - 40
+     - 20 moment pair registers, 20 accumulators
+   * - Spine
+     - 39
+     - Record queue 4, offset queue 2, feed queue 2, moment feeder 3, column buffers
+       24, merge stages 4
 
 Scan is inserted after synthesis by the project's scripts, which swap every flop for
 ``SDFHx1_ASAP7_75t_R`` and stitch the chains in the layout. ASAP7's scan flops give
@@ -672,7 +991,7 @@ domain.
      - Chain t holds one eighth of the top's ``clk`` flops and tile t's chain 0
    * - 8
      - ``ring_clk``
-     - The top's ``ring_clk`` flops and every tile's chain 1
+     - The top's ``ring_clk`` flops and every tile's chain 1, n0 to s3 in series
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
 
@@ -709,7 +1028,7 @@ at least 46 µm high and holds, from west to east:
 #. ``u_moment_ram0``, ``u_moment_ram1`` and the feeder,
 #. in the centre, the seed, the recurrence, ``u_work_even``, ``u_work_odd`` and
    ``u_copy0`` to ``u_copy3``,
-#. the drain merge and the output registers.
+#. the column buffers, the merge stages at columns 1 and 3, and the output registers.
 
 Every SRAM stands upright with its pin edge facing the logic that uses it. The top
 routes signals up to M7. M8 and M9 carry a power mesh fed at bump sites on M9, never
@@ -753,34 +1072,66 @@ model, and are replaced by measured figures as the runs come in.
 Cells
 -----
 
+The estimates below set the outlines. The quick unit syntheses map one unit at a time
+outside the flow, so their counts are not the flow's and differ from it in mapping and
+settings. The counts of the flow's own synthesis go in the first-synthesis record in
+``runs/``.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 15 45
+   :widths: 18 12 22 48
 
    * - Unit
-     - Cells
+     - Estimate
+     - Quick unit synthesis
      - Details
    * - Tile, four lanes
      - 26,000
-     - Lanes 13,000, locals 2,600, moment banks 1,200, drain 1,400, inputs and
-       schedule 600, ring 600, repair and scan the rest (estimate)
+     - 20,370 (ASAP7 RVT, abc -D 1000)
+     - Estimate: lanes 13,000, locals 2,600, moment banks 1,200, drain 1,400, inputs
+       and schedule 600, ring 600, repair and scan the rest. Unit synthesis: locals
+       3,287, moment banks 2,449, drain 1,390, schedule, inputs and ring about 700,
+       the four lanes the rest.
+   * - Derivative unit
+     - 11,000
+     - 36,637 (flow-like mapping, SS)
+     - Estimate: recurrence 8,000, seed 3,000. Unit synthesis: recurrence 27,715
+       (arithmetic 18,986, operand gather 5,554, context parameters 2,129, issue and
+       contexts 1,046), seed 4,475 (table 339), copy writes 37, and 4,410 in the pin
+       registers of the six SRAM wrappers.
    * - Top logic
      - 17,000
-     - Recurrence 8,000, seed 3,000, sequencer, feeder, broadcast, drain and ring
-       3,500, repair and scan 2,500 (estimate)
+     - 43,636 generic cells
+     - Estimate: derivative unit 11,000, sequencer, feeder, broadcast, drain and ring
+       3,500, repair and scan 2,500. Unit synthesis, generic cells before mapping:
+       derivative unit 33,169, drain merge 5,922, moment feeder 1,651, broadcast 1,351,
+       sequencer 1,021, top registers 220, port registers 170, ring node and ``clk``
+       port 126, reset synchronizers 6.
    * - Engine
      - 225,000
-     - Eight tiles and the top logic, plus nine SRAMs
+     -
+     - Eight tiles and the top logic, plus nine SRAMs (estimate)
 
 The locked cell settings, 52,000 for the tile and 34,000 for the top, are ceilings at
 twice each estimate, because synthesis settings alone move the count by half. The size
-target is the placed count against 225,000.
+target is the placed count against 225,000. Note that the quick count of the derivative
+unit alone is above the top's setting of 34,000, so the top's count must be read from
+the first synthesis. The column buffers account for about 2,500 to 3,500 cells of the
+drain merge.
 
 Cycle budget
 ------------
 
 At 1.0 GHz a stage has 1,000 ps, less 30 ps of setup uncertainty and a 5% derate,
-which leaves about 900 ps at SS. A 24 x 24 multiplier takes two to three stages.
+which leaves about 900 ps at SS. The tile splits its 24 x 24 multiply into partial
+products and a sum, and the recurrence splits its scaling into three slices.
+
+The quick unit syntheses also give first timing estimates at SS, with an ideal clock
+and no wires. In the recurrence the term products, the -T sum and the scale slices
+reach 1.12 to 1.16 ns with the flow's abc mapping, while a delay-driven
+abc script meets 0.95 ns on the arithmetic at 28,498 cells. The tile misses by up to
+about 50 ps in the multiply, sum and accumulate stages with RVT cells only, and has
+190 ps or more of slack in every stage with LVT cells only.
 
 Tile outline
 ------------
@@ -846,25 +1197,18 @@ Port budgets
 
 The inside figure is the period less the external delay, the setup uncertainty and a
 5% derate. Every port is registered next to its pin, so each of these paths is one pin,
-its buffers and one register.
+its buffers and one register. The exception is ``loc_tready``, which drives the load
+enable of the local stream's output registers.
 
-Throughput and drain
---------------------
+Throughput
+----------
 
-A window is W = ceil(400 / LANES) valid cycles because every tile forms 400 products,
-20 locals by 20 moments. The recurrence issues 84 elements in every 100 cycles and
-reads 49 of the 200 words that its two banks can give. The feed takes 80 cycles of
-every 100.
+A window is 100 valid cycles because every tile forms 400 products, 20 locals by 20
+moments, on four lanes. The recurrence issues 84 elements in every 100 cycles and reads
+98 of the 200 words that its two workspaces can give. The feed takes 80 cycles of every
+100.
 
-At a list end with four lanes, group g finishes at valid cycle 20g + 19 of the last
-window, and the merge then needs 160 cycles for the 160 words. Let L be the latency
-from the top's issue of a valid cycle to the merge taking a word that finished in it
-(copy read, three broadcast registers, the multiplier and accumulator, the tile's
-drain register and the column register), about 12 cycles (estimate). Group g's last
-word is taken at about cycle 50 + 32g + L of the last window, while the next window
-writes group g at cycle 100 + 20g. Groups 0 to 3 are in time for L below 14. Group 4's
-last word is taken at about cycle 178 + L against 180, so at the full output rate the
-top withholds cycle 80 of the next list's first window for about L - 1 cycles, about
-11, at each list end. On lists of 189 interactions this adds about 0.06 cycles to the
-window pitch, which puts it just above the goal of 100 (estimate). With three lanes
-the windows are 134 cycles, and no cycle is withheld at the full output rate.
+At a list end the merge needs 160 cycles for the 160 words, and the next list's first
+window needs group g from its cycle 20g (see Drain). With the column buffers the
+testbench's ``workload`` run, three lists of 189 interactions, measures 100.00 cycles
+an interaction, list ends included, with 7 cycles to spare at group 4.

@@ -413,9 +413,14 @@ halves. With ``clk`` running at 1 GHz, an access to a ``clk``-domain register is
 when ``rst_n`` is high from at least two ``ring_clk`` cycles before the frame's byte 0
 enters ``ring_in`` until its byte 5 leaves ``ring_out``. It comes back not taken, and
 never takes effect, when ``rst_n`` is low over that whole span. When ``rst_n`` changes
-during that span, the access may come back taken or not taken. A write that comes back
-not taken never takes effect later, and a register written just before a compute
-reset holds its reset value afterwards.
+during that span, the access may come back taken or not taken, with one exception: an
+access whose request is raised while the ``clk`` half is in reset, or is still raised
+when the ``clk`` half leaves reset, is never performed and comes back not taken. The
+node at position p raises a read request at the ``ring_clk`` edge that samples byte p + 2
+of the frame on ``ring_in``, and a write request at the edge that samples byte p + 3. If
+``rst_n`` falls within 5 ns after that edge, the access comes back not taken. A write
+that comes back not taken never takes effect later, and a register written just before
+a compute reset holds its reset value afterwards.
 
 Register map
 ============
@@ -544,7 +549,9 @@ next edge.
      - Low until a frame that entered after the release comes out
    * - ``ring_in_valid``, ``ring_in_data``
      - Ignored
-     - A frame may start at edge 4 if ``ring_in_valid`` is low at edge 3
+     - A frame may start at edge 4 if ``ring_in_valid`` is low at edge 3. If a cut
+       frame is still running at edge 3, the next frame may start at the edge after
+       the first edge at which ``ring_in_valid`` is low
 
 A frame whose byte 0 enters ``ring_in`` before edge 4, or that is in progress when
 ``ring_rst_n`` rises, has no effect at any node. A frame that is in progress when
@@ -555,8 +562,10 @@ any of them that reach ``ring_out`` are unchanged.
 A compute reset leaves the ring running and the ring-domain registers as they are. A
 ring reset leaves the compute ports, the ``clk``-domain registers and ``HOLD`` as they
 are. A compute reset loses every record, moment word and local in flight. The SRAMs
-are not cleared, but you must write the offset table and a frame again before you use
-them.
+are not cleared: the offset table and both moment buffers keep their contents, and
+after the release buffer 0 is the fill buffer again. A frame shorter than 255 words
+written after the release therefore leaves the rest of buffer 0 as it was before the
+reset. Each reset pin must stay low for at least two rising edges of its clock.
 
 Where requests meet
 ===================

@@ -604,20 +604,20 @@ module m2l_tb;
   endfunction
 
   // Check that the bytes which came out of a dropped frame are some of its bytes, unchanged and in order
-  function automatic void check_dropped_frame(input logic [47:0] sent, input string what);
+  function automatic void check_dropped_frame(input logic [255:0] sent, input int length, input string what);
     int next;
     bit found;
 
     next = 0;
     for (int i = 0; i < ring_rx_length; i++) begin
       found = 1'b0;
-      while (next < 6 && !found) begin
+      while (next < length && !found) begin
         found = ring_rx[8 * i +: 8] == sent[8 * next +: 8];
         next++;
       end
       if (!found) begin
-        fail($sformatf("%s came out as %0d bytes %h, which are not bytes of %h", what, ring_rx_length, ring_rx[47:0],
-                       sent));
+        fail($sformatf("%s came out as %0d bytes %h, which are not bytes of %0d-byte %h", what, ring_rx_length,
+                       ring_rx[127:0], length, sent[127:0]));
         return;
       end
     end
@@ -815,6 +815,17 @@ module m2l_tb;
     mom_active = 1'b0;
   endtask
 
+  // Hold rst_n low from now over the given number of clk edges and release it at the next one
+  task automatic pulse_compute_reset(input int edges);
+    reset_level_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    @(negedge clk);
+    reset_level_n = 1'b1;
+    reset_release = 1'b1;
+    @(negedge clk);
+    reset_release = 1'b0;
+  endtask
+
   // Wait for traffic, sampled 0.3 of a cycle after each edge
   task automatic wait_traffic(input int kind, input int timeout);
     bit found;
@@ -916,6 +927,19 @@ module m2l_tb;
     start_with_release();
     wait_case_done();
 
+    // Run the case again after a compute reset with only the first eight words of its frame
+    // Buffer 0 is filled first after every reset and still holds the rest of the frame. The
+    // locals must therefore come out as before.
+    @(negedge clk);
+    reset_level_n = 1'b0;
+    repeat (3) @(posedge clk);
+    load_case("single");
+    moments[7][64] = 1'b1;
+    num_moments = 8;
+    $display("[%0d] case single again with an 8-word frame into buffer 0", cycle);
+    start_with_release();
+    wait_case_done();
+
     // Reset in mid-drain with ring traffic to both clock domains
     load_case("table_swap");
     start_running();
@@ -953,10 +977,45 @@ module m2l_tb;
     wait_case_done();
     check_counters("after the compute reset", num_interactions, num_list_ends);
     expect_read(0, REG_STATUS, status_expected(1'b0), 1'b1, "STATUS after the case");
+
+    // Pulse rst_n 3 ns after the top raises the request of a CTRL write
+    // The request rises at the edge that samples byte 3 on ring_in, and stays up across the
+    // pulse. The write may act before the reset clears CTRL, but it must come back not taken
+    // and never act after the release.
+    expect_read(0, REG_CTRL, 8'h00, 1'b1, "CTRL before the write cut by rst_n");
+    fork
+      expect_write(0, REG_CTRL, 8'h01, 1'b0, "HOLD written with rst_n pulsed after its request");
+      begin
+        wait (ring_in_valid);
+        repeat (4) @(posedge ring_clk);
+        #3.0;
+        $display("[%0d] rst_n pulsed after the CTRL write request", cycle);
+        pulse_compute_reset(6);
+      end
+    join
+    expect_read(0, REG_CTRL, 8'h00, 1'b1, "CTRL after the write cut by rst_n");
+
+    // Raise a read request at every node inside a short compute reset
+    // The clk half leaves reset with the request already up and must not answer it. The request
+    // of node p rises at the edge that samples byte p + 2 on ring_in.
+    for (int node = 0; node <= LAST_NODE; node++) begin
+      fork
+        expect_read(node, node == 0 ? REG_STATUS : REG_WINDOWS, 8'h00, 1'b0, "read raised inside a compute reset");
+        begin
+          wait (ring_in_valid);
+          repeat (node + 2) @(posedge ring_clk);
+          @(negedge ring_clk);
+          pulse_compute_reset(6);
+        end
+      join
+    end
+    expect_read(0, REG_STATUS, 8'h00, 1'b1, "STATUS after the short resets");
+    expect_read(1, REG_WINDOWS, 8'h00, 1'b1, "WINDOWS after the short resets");
   endtask
 
   task automatic run_reset_ring();
     int accepted;
+    logic [255:0] cut;
 
     load_case("random");
     release_ring();
@@ -979,7 +1038,7 @@ module m2l_tb;
     repeat (6) @(posedge ring_clk);
     while (ring_groups_read != ring_groups_written) begin
       ring_receive(1);
-      check_dropped_frame(ring_tx[47:0], "frame cut by ring_rst_n");
+      check_dropped_frame(ring_tx, 6, "frame cut by ring_rst_n");
     end
 
     // Start a frame in the first cycle after the release, which must have no effect
@@ -1001,7 +1060,7 @@ module m2l_tb;
     repeat (40) @(posedge ring_clk);
     while (ring_groups_read != ring_groups_written) begin
       ring_receive(1);
-      check_dropped_frame(ring_tx[47:0], "frame sent at the release");
+      check_dropped_frame(ring_tx, 6, "frame sent at the release");
     end
     expect_read(0, REG_SCRATCH, 8'h00, 1'b1, "scratch after the frame sent at the release");
     expect_read(0, REG_ID, TOP_ID, 1'b1, "top ID after ring reset");
@@ -1028,6 +1087,76 @@ module m2l_tb;
     expect_write(0, REG_CTRL, 8'h00, 1'b1, "HOLD cleared");
     wait_case_done();
     check_counters("after the ring resets", num_interactions, num_list_ends);
+
+    // Cut a frame by the release of ring_rst_n, bytes 0 to 2 inside the reset
+    // The 14-byte frame writes 0xA7 to the SCRATCH of node 1 and is zero from byte 3 on. A node
+    // that starts decoding in the zeros reads the top's ID and changes bytes on ring_out.
+    cut = '0;
+    cut[23:0] = {8'hA7, REG_SCRATCH, 8'h81};
+    @(posedge ring_clk);
+    #4.1;
+    ring_rst_n = 1'b0;
+    repeat (5) @(posedge ring_clk);
+    for (int i = 0; i < 14; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = cut[8 * i +: 8];
+      if (i == 2) begin
+        @(posedge ring_clk);
+        #2.9;
+        ring_rst_n = 1'b1;
+        $display("[%0d] ring_rst_n released after byte 2 of a frame", cycle);
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    read_after_cut(cut, "frame cut by the release of ring_rst_n");
+
+    // Pulse ring_rst_n alone across the edges of bytes 3 and 4 of the same frame
+    for (int i = 0; i < 14; i++) begin
+      @(negedge ring_clk);
+      ring_in_valid = 1'b1;
+      ring_in_data = cut[8 * i +: 8];
+      if (i == 2) begin
+        #8.0;
+        ring_rst_n = 1'b0;
+        $display("[%0d] ring_rst_n pulsed in mid-frame", cycle);
+      end else if (i == 4) begin
+        #8.0;
+        ring_rst_n = 1'b1;
+      end
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+    ring_in_data = 8'h00;
+    read_after_cut(cut, "frame cut by a ring_rst_n pulse");
+    expect_read(0, REG_SCRATCH, 8'h00, 1'b1, "top SCRATCH after the cut frames");
+  endtask
+
+  // Read node 1 SCRATCH in the first frame allowed after a cut frame, and sort what comes out
+  // The read must come back taken with 0, and any other bytes must be unchanged bytes of the cut frame.
+  task automatic read_after_cut(input logic [255:0] cut, input string what);
+    int replies;
+
+    ring_build(1'b0, 1, REG_SCRATCH, 8'h00);
+    ring_send(6);
+    repeat (30) @(posedge ring_clk);
+    replies = 0;
+    while (ring_groups_read != ring_groups_written) begin
+      ring_receive(1);
+      if (ring_rx_latency == 11 && ring_rx_length == 6) begin
+        replies++;
+        $display("[%0d] SCRATCH of node 1 read right after the %s: 0x%02h, status 0x%02h", cycle, what,
+                 ring_rx[39:32], ring_rx[47:40]);
+        if (ring_rx[47:0] != {8'h01, 8'h00, ring_tx[31:0]})
+          fail($sformatf("SCRATCH read of node 1 right after the %s came back as %h, expected %h", what,
+                         ring_rx[47:0], {8'h01, 8'h00, ring_tx[31:0]}));
+      end else begin
+        check_dropped_frame(cut, 14, what);
+      end
+    end
+    if (replies != 1) fail($sformatf("SCRATCH read of node 1 right after the %s did not come back", what));
   endtask
 
   task automatic run_ring();

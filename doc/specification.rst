@@ -555,7 +555,8 @@ Pipeline
      - Choose a context and present the workspace reads
    * - 1
      -
-     - Pick the context's offset and form the weights -(2n-1)k and -(n-1)k(k-1)
+     - Pick the context's offset and form the weights -(2n-1)k and -(n-1)k(k-1)/2, the
+       second halved since k(k-1) is always even
    * - 2
      -
      - Form the factors -(2n-1)k · x for the three axes
@@ -564,20 +565,24 @@ Pipeline
      - The read data arrives. Pick the six operands.
    * - 4
      -
-     - Six half products (23 x 12) and three pair products (9 x 24)
+     - Recode the three factors and the three halved order n-2 weights into radix-4 Booth
+       digits, form the 51 partial-product rows of -T and compress them to 8 rows in five
+       carry-save levels
    * - 5
      -
-     - Sum -T in 46 bits and fetch R_n
+     - Compress the 8 rows to 2, add them into -T in 46 bits and fetch R_n
    * - 6
      -
-     - Multiply -T by R_n in three 8-bit slices, adding 2^37 to the lowest
+     - Recode R_n into 13 Booth digits, form the rows of -T · R_n with 2^37 for rounding,
+       and compress the 14 rows to 4
    * - 7
      -
-     - Sum the slices modulo 2^62
+     - Compress the 4 rows to 2, add bits [37:0] for their carry, and find from the
+       carry-save form whether bits [37:0] of the sum are all zero
    * - 8
      -
-     - Clear the lowest result bit if bits [37:0] are all zero (round half to even).
-       Take D0 for order 0.
+     - Add bits [61:38] with that carry, clear the lowest result bit if bits [37:0] were all
+       zero (round half to even). Take D0 for order 0.
    * - 9
      - Write
      - Present the write to the workspace and to all four copies
@@ -1124,14 +1129,18 @@ Cycle budget
 
 At 1.0 GHz a stage has 1,000 ps, less 30 ps of setup uncertainty and a 5% derate,
 which leaves about 900 ps at SS. The tile splits its 24 x 24 multiply into partial
-products and a sum, and the recurrence splits its scaling into three slices.
+products and a sum. The recurrence keeps every product in carry-save form to the end of
+its stage and does the carry-propagate additions in the stage after, as the pipeline
+table above shows.
 
-The quick unit syntheses also give first timing estimates at SS, with an ideal clock
-and no wires. In the recurrence the term products, the -T sum and the scale slices
-reach 1.12 to 1.16 ns with the flow's abc mapping, while a delay-driven
-abc script meets 0.95 ns on the arithmetic at 28,498 cells. The tile misses by up to
-about 50 ps in the multiply, sum and accumulate stages with RVT cells only, and has
-190 ps or more of slack in every stage with LVT cells only.
+Quick unit syntheses (``scripts/unit_timing.sh``, the flow's synthesis script, SS, an
+ideal clock, zero port budgets and no wires) give first estimates; the run is
+unit-timing-01 in the run records. The recurrence's worst stage takes 669 ps (the gather
+of the term factors), where the earlier form, with 23 x 12 half products and a scaling in
+three 8-bit slices, took 1,044 ps in the half products. The seed's worst is 832 ps, in its
+17 x 17 product and the 64-bit accumulate. The tile misses by up to about 50 ps in the
+multiply, sum and accumulate stages with RVT cells only, and has 190 ps or more of slack
+in every stage with LVT cells only. Placed figures are in the run records.
 
 Tile outline
 ------------

@@ -68,9 +68,9 @@ module m2l_recurrence (
   logic signed [22:0] factor_x;
   logic signed [22:0] factor_y;
   logic signed [22:0] factor_z;
-  logic signed [8:0]  weight_a;
-  logic signed [8:0]  weight_b;
-  logic signed [8:0]  weight_c;
+  logic signed [7:0]  half_weight_a;
+  logic signed [7:0]  half_weight_b;
+  logic signed [7:0]  half_weight_c;
 
   logic               scale_read;
   logic               scale_context;
@@ -160,9 +160,9 @@ module m2l_recurrence (
     .factor_x       (factor_x),
     .factor_y       (factor_y),
     .factor_z       (factor_z),
-    .weight_a       (weight_a),
-    .weight_b       (weight_b),
-    .weight_c       (weight_c)
+    .half_weight_a  (half_weight_a),
+    .half_weight_b  (half_weight_b),
+    .half_weight_c  (half_weight_c)
   );
 
   m2l_recurrence_datapath u_datapath (
@@ -184,9 +184,9 @@ module m2l_recurrence (
     .factor_x       (factor_x),
     .factor_y       (factor_y),
     .factor_z       (factor_z),
-    .weight_a       (weight_a),
-    .weight_b       (weight_b),
-    .weight_c       (weight_c),
+    .half_weight_a  (half_weight_a),
+    .half_weight_b  (half_weight_b),
+    .half_weight_c  (half_weight_c),
     .scale_read     (scale_read),
     .scale_context  (scale_context),
     .scale_order    (scale_order),

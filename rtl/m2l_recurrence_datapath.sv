@@ -21,9 +21,9 @@ module m2l_recurrence_datapath (
   input  logic signed [22:0] factor_x,
   input  logic signed [22:0] factor_y,
   input  logic signed [22:0] factor_z,
-  input  logic signed [8:0]  weight_a,
-  input  logic signed [8:0]  weight_b,
-  input  logic signed [8:0]  weight_c,
+  input  logic signed [7:0]  half_weight_a,
+  input  logic signed [7:0]  half_weight_b,
+  input  logic signed [7:0]  half_weight_c,
 
   // Context parameters
   output logic               scale_read,
@@ -89,72 +89,253 @@ module m2l_recurrence_datapath (
     end
   end
 
-  // Multiply the terms, order n-1 in two halves of D
-  logic signed [35:0] low_x;
-  logic signed [35:0] low_y;
-  logic signed [35:0] low_z;
-  logic signed [34:0] high_x;
-  logic signed [34:0] high_y;
-  logic signed [34:0] high_z;
-  logic signed [32:0] pair_a;
-  logic signed [32:0] pair_b;
-  logic signed [32:0] pair_c;
+  // Recode three multiplier bits {2j+1, 2j, 2j-1} into a radix-4 Booth digit {negative, one, two}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic negative;
+    logic one;
+    logic two;
+    negative = bits[2] & ~(bits[1] & bits[0]);
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {negative, one, two};
+  endfunction
 
-  always_ff @(posedge clk) begin
-    low_x <= factor_x * $signed({1'b0, term_x1[11:0]});
-    low_y <= factor_y * $signed({1'b0, term_x2[11:0]});
-    low_z <= factor_z * $signed({1'b0, term_x3[11:0]});
-    high_x <= factor_x * $signed(term_x1[23:12]);
-    high_y <= factor_y * $signed(term_x2[23:12]);
-    high_z <= factor_z * $signed(term_x3[23:12]);
-    pair_a <= weight_a * term_y1;
-    pair_b <= weight_b * term_y2;
-    pair_c <= weight_c * term_y3;
+  // Form digit times a 24-bit operand as a 25-bit row with its sign bit inverted. The row
+  // then counts 2^24 too much, and a negative digit still lacks the 1 of its two's complement.
+  function automatic logic [24:0] term_row(input logic [2:0] digit, input logic [23:0] operand);
+    logic [24:0] multiple;
+    logic [24:0] row;
+    multiple = ({25{digit[1]}} & {operand[23], operand}) | ({25{digit[0]}} & {operand, 1'b0});
+    row = multiple ^ {25{digit[2]}};
+    return {~row[24], row[23:0]};
+  endfunction
+
+  // Same for a 46-bit operand
+  function automatic logic [46:0] scale_row(input logic [2:0] digit, input logic [45:0] operand);
+    logic [46:0] multiple;
+    logic [46:0] row;
+    multiple = ({47{digit[1]}} & {operand[45], operand}) | ({47{digit[0]}} & {operand, 1'b0});
+    row = multiple ^ {47{digit[2]}};
+    return {~row[46], row[45:0]};
+  endfunction
+
+  // Remove the excess of the inverted sign bits, 12 rows of each term product and 4 of each
+  // pair product, modulo 2^46
+  function automatic logic [45:0] term_bias();
+    logic [45:0] bias;
+    bias = '0;
+    for (int j = 0; j < 12; j++) begin
+      bias = bias - 46'(3) * (46'(1) << (24 + 2 * j));
+    end
+    for (int j = 0; j < 4; j++) begin
+      bias = bias - 46'(3) * (46'(1) << (36 + 2 * j));
+    end
+    return bias;
+  endfunction
+
+  // Remove the excess of the 13 scale rows and add 2^37 to round, modulo 2^62
+  function automatic logic [61:0] scale_bias();
+    logic [61:0] bias;
+    bias = 62'(1) << 37;
+    for (int j = 0; j < 13; j++) begin
+      bias = bias - (62'(1) << (46 + 2 * j));
+    end
+    return bias;
+  endfunction
+
+  localparam logic [45:0] TERM_BIAS = term_bias();
+  localparam logic [61:0] SCALE_BIAS = scale_bias();
+
+  // Compress rows three into two, keeping their sum modulo 2^46
+  function automatic logic [50:0][45:0] compress_terms(input logic [50:0][45:0] rows);
+    logic [50:0][45:0] next;
+    next = '0;
+    for (int i = 0; i < 17; i++) begin
+      next[2 * i] = rows[3 * i] ^ rows[3 * i + 1] ^ rows[3 * i + 2];
+      next[2 * i + 1] = ((rows[3 * i] & rows[3 * i + 1]) | (rows[3 * i] & rows[3 * i + 2])
+                         | (rows[3 * i + 1] & rows[3 * i + 2])) << 1;
+    end
+    return next;
+  endfunction
+
+  // Compress rows three into two, keeping their sum modulo 2^62
+  function automatic logic [14:0][61:0] compress_scale(input logic [14:0][61:0] rows);
+    logic [14:0][61:0] next;
+    next = '0;
+    for (int i = 0; i < 5; i++) begin
+      next[2 * i] = rows[3 * i] ^ rows[3 * i + 1] ^ rows[3 * i + 2];
+      next[2 * i + 1] = ((rows[3 * i] & rows[3 * i + 1]) | (rows[3 * i] & rows[3 * i + 2])
+                         | (rows[3 * i + 1] & rows[3 * i + 2])) << 1;
+    end
+    return next;
+  endfunction
+
+  // Form the Booth rows of -T = (2n-1) S1 + (n-1) S2 2^11 with the folded factors and weights.
+  // Each negative digit's 1 goes into a free low column of the next row of its product, and
+  // the last ones into the bias row and two spare rows.
+  logic [24:0]        recode_x;
+  logic [24:0]        recode_y;
+  logic [24:0]        recode_z;
+  logic [8:0]         recode_a;
+  logic [8:0]         recode_b;
+  logic [8:0]         recode_c;
+  logic [50:0][45:0]  term_rows;
+
+  assign recode_x = {factor_x[22], factor_x, 1'b0};
+  assign recode_y = {factor_y[22], factor_y, 1'b0};
+  assign recode_z = {factor_z[22], factor_z, 1'b0};
+  assign recode_a = {half_weight_a, 1'b0};
+  assign recode_b = {half_weight_b, 1'b0};
+  assign recode_c = {half_weight_c, 1'b0};
+
+  always_comb begin
+    logic [2:0]  digit_x;
+    logic [2:0]  digit_y;
+    logic [2:0]  digit_z;
+    logic [2:0]  digit_a;
+    logic [2:0]  digit_b;
+    logic [2:0]  digit_c;
+    logic [45:0] one_x;
+    logic [45:0] one_y;
+    logic [45:0] one_z;
+    logic [45:0] one_a;
+    logic [45:0] one_b;
+    logic [45:0] one_c;
+    one_x = '0;
+    one_y = '0;
+    one_z = '0;
+    one_a = '0;
+    one_b = '0;
+    one_c = '0;
+    for (int j = 0; j < 12; j++) begin
+      digit_x = booth_digit(recode_x[2 * j +: 3]);
+      digit_y = booth_digit(recode_y[2 * j +: 3]);
+      digit_z = booth_digit(recode_z[2 * j +: 3]);
+      term_rows[j] = (46'(term_row(digit_x, term_x1)) << (2 * j)) | one_x;
+      term_rows[12 + j] = (46'(term_row(digit_y, term_x2)) << (2 * j)) | one_y;
+      term_rows[24 + j] = (46'(term_row(digit_z, term_x3)) << (2 * j)) | one_z;
+      one_x = 46'(digit_x[2]) << (2 * j);
+      one_y = 46'(digit_y[2]) << (2 * j);
+      one_z = 46'(digit_z[2]) << (2 * j);
+    end
+    for (int j = 0; j < 4; j++) begin
+      digit_a = booth_digit(recode_a[2 * j +: 3]);
+      digit_b = booth_digit(recode_b[2 * j +: 3]);
+      digit_c = booth_digit(recode_c[2 * j +: 3]);
+      term_rows[36 + j] = (46'(term_row(digit_a, term_y1)) << (12 + 2 * j)) | one_a;
+      term_rows[40 + j] = (46'(term_row(digit_b, term_y2)) << (12 + 2 * j)) | one_b;
+      term_rows[44 + j] = (46'(term_row(digit_c, term_y3)) << (12 + 2 * j)) | one_c;
+      one_a = 46'(digit_a[2]) << (12 + 2 * j);
+      one_b = 46'(digit_b[2]) << (12 + 2 * j);
+      one_c = 46'(digit_c[2]) << (12 + 2 * j);
+    end
+    term_rows[48] = TERM_BIAS | one_x | one_a;
+    term_rows[49] = one_y | one_b;
+    term_rows[50] = one_z | one_c;
   end
 
-  // Sum the terms into -T = -((2n-1) S1 + (n-1) S2 2^11), exact in 46 bits
+  // Compress the 51 rows to 8 in five levels
+  logic [50:0][45:0] term_partial;
+  logic [7:0][45:0]  partial;
+
+  assign term_partial = compress_terms(compress_terms(compress_terms(compress_terms(compress_terms(term_rows)))));
+
+  always_ff @(posedge clk) begin
+    partial <= term_partial[7:0];
+  end
+
+  // Compress the last 8 rows to 2 and add them into -T, exact in 46 bits
+  logic [50:0][45:0] partial_rows;
+  logic [50:0][45:0] term_pair;
   logic signed [45:0] total;
-  logic signed [45:0] total_next;
   logic [23:0]        scale_value;
 
-  assign total_next = ((high_x + high_y + high_z) <<< 12) + low_x + low_y + low_z
-                      + ((pair_a + pair_b + pair_c) <<< 11);
+  always_comb begin
+    partial_rows = '0;
+    partial_rows[7:0] = partial;
+  end
+
+  assign term_pair = compress_terms(compress_terms(compress_terms(compress_terms(partial_rows))));
   assign scale_read = tag_valid[0];
   assign scale_context = tag_context[0];
   assign scale_order = tag_order[0];
 
   always_ff @(posedge clk) begin
-    total <= total_next;
+    total <= term_pair[0] + term_pair[1];
     scale_value <= scale;
   end
 
-  // Scale by R_n in three bytes, adding 2^37 to the lowest to round half up
-  logic signed [55:0] scaled_0;
-  logic signed [53:0] scaled_1;
-  logic signed [45:0] scaled_2;
+  // Form the Booth rows of -T times R_n, with the bias and 2^37 to round half up
+  logic [26:0]       recode_scale;
+  logic [14:0][61:0] scale_rows;
 
-  always_ff @(posedge clk) begin
-    scaled_0 <= total * $signed({1'b0, scale_value[7:0]}) + 56'sd137438953472;
-    scaled_1 <= total * $signed({1'b0, scale_value[15:8]});
-    scaled_2 <= total * $signed({1'b0, scale_value[23:16]});
+  assign recode_scale = {2'b00, scale_value, 1'b0};
+
+  always_comb begin
+    logic [2:0]  digit;
+    logic [61:0] one;
+    one = '0;
+    scale_rows = '0;
+    for (int j = 0; j < 13; j++) begin
+      digit = booth_digit(recode_scale[2 * j +: 3]);
+      scale_rows[j] = (62'(scale_row(digit, total)) << (2 * j)) | one;
+      one = 62'(digit[2]) << (2 * j);
+    end
+    scale_rows[13] = SCALE_BIAS | one;
   end
 
-  // Sum the bytes modulo 2^62
-  logic [61:0] rounded_sum;
+  // Compress the 14 rows to 4 in four levels
+  logic [14:0][61:0] scale_partial;
+  logic [3:0][61:0]  scaled;
+
+  assign scale_partial = compress_scale(compress_scale(compress_scale(compress_scale(scale_rows))));
 
   always_ff @(posedge clk) begin
-    rounded_sum <= 62'(scaled_0) + {scaled_1, 8'd0} + {scaled_2, 16'd0};
+    scaled <= scale_partial[3:0];
   end
 
-  // Turn an exact half to even by clearing the lowest result bit, and take order 0 from the seed
-  logic        tie;
+  // Compress the last 4 rows to 2 and add the low 38 bits. A tie is a low sum of exactly zero,
+  // found without the carries: every column must then pass on the carry that the one below
+  // it produces.
+  logic [14:0][61:0] scaled_rows;
+  logic [14:0][61:0] scale_pair;
+  logic [61:0]       upper_sum;
+  logic [61:0]       upper_carry;
+  logic [38:0]       low_sum;
+  logic [37:0]       zero_column;
+  logic [23:0]       high_sum;
+  logic [23:0]       high_carry;
+  logic              low_carry;
+  logic              tie;
+
+  always_comb begin
+    scaled_rows = '0;
+    scaled_rows[3:0] = scaled;
+  end
+
+  assign scale_pair = compress_scale(compress_scale(scaled_rows));
+  assign upper_sum = scale_pair[0];
+  assign upper_carry = scale_pair[1];
+  assign low_sum = {1'b0, upper_sum[37:0]} + {1'b0, upper_carry[37:0]};
+  assign zero_column = (upper_sum[37:0] ^ upper_carry[37:0]) ^ {upper_sum[36:0] | upper_carry[36:0], 1'b0};
+
+  always_ff @(posedge clk) begin
+    high_sum <= upper_sum[61:38];
+    high_carry <= upper_carry[61:38];
+    low_carry <= low_sum[38];
+    tie <= zero_column == 38'd0;
+  end
+
+  // Add the high bits, turn an exact half to even by clearing the lowest result bit, and take
+  // order 0 from the seed
+  logic [23:0] rounded;
   logic [23:0] value;
 
-  assign tie = rounded_sum[37:0] == 38'd0;
+  assign rounded = high_sum + high_carry + 24'(low_carry);
   assign d0_context = tag_context[3];
 
   always_ff @(posedge clk) begin
-    value <= (tag_order[3] == 3'd0) ? d0 : {rounded_sum[61:39], rounded_sum[38] & ~tie};
+    value <= (tag_order[3] == 3'd0) ? d0 : {rounded[23:1], rounded[0] & ~tie};
   end
 
   // Present the result

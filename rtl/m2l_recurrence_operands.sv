@@ -44,9 +44,9 @@ module m2l_recurrence_operands (
   output logic signed [22:0] factor_x,
   output logic signed [22:0] factor_y,
   output logic signed [22:0] factor_z,
-  output logic signed [8:0]  weight_a,
-  output logic signed [8:0]  weight_b,
-  output logic signed [8:0]  weight_c
+  output logic signed [7:0]  half_weight_a,
+  output logic signed [7:0]  half_weight_b,
+  output logic signed [7:0]  half_weight_c
 );
 
   // Delay the tag while the workspace reads
@@ -200,32 +200,33 @@ module m2l_recurrence_operands (
 
   // Fold the order weights into the term factors while the workspace reads. The order n-1
   // factors become -(2n-1) k x and the order n-2 weights -(n-1) k(k-1), so the sum of the
-  // terms is -T and no multiply by a weight is left in the loop.
+  // terms is -T and no multiply by a weight is left in the loop. The order n-2 weights are
+  // always even and leave here halved.
   function automatic logic signed [7:0] first_weight(input logic [2:0] order, input logic [2:0] k);
     int weight;
     weight = -(2 * int'(order) - 1) * int'(k);
     return 8'(weight);
   endfunction
 
-  function automatic logic signed [8:0] second_weight(input logic [2:0] order, input logic [2:0] k);
-    logic [4:0] pairs;
+  function automatic logic signed [7:0] second_weight(input logic [2:0] order, input logic [2:0] k);
+    logic [3:0] half_pairs;
     case (k)
-      3'd2: pairs = 5'd2;
-      3'd3: pairs = 5'd6;
-      3'd4: pairs = 5'd12;
-      3'd5: pairs = 5'd20;
-      3'd6: pairs = 5'd30;
-      default: pairs = 5'd0;
+      3'd2: half_pairs = 4'd1;
+      3'd3: half_pairs = 4'd3;
+      3'd4: half_pairs = 4'd6;
+      3'd5: half_pairs = 4'd10;
+      3'd6: half_pairs = 4'd15;
+      default: half_pairs = 4'd0;
     endcase
-    return (order == 3'd0) ? 9'sd0 : 9'(-(int'(order) - 1) * int'(pairs));
+    return (order == 3'd0) ? 8'sd0 : 8'(-(int'(order) - 1) * int'(half_pairs));
   endfunction
 
   logic signed [7:0]  delay_weight_x;
   logic signed [7:0]  delay_weight_y;
   logic signed [7:0]  delay_weight_z;
-  logic signed [8:0]  delay_pair_a;
-  logic signed [8:0]  delay_pair_b;
-  logic signed [8:0]  delay_pair_c;
+  logic signed [7:0]  delay_pair_a;
+  logic signed [7:0]  delay_pair_b;
+  logic signed [7:0]  delay_pair_c;
   logic signed [15:0] delay_x;
   logic signed [15:0] delay_y;
   logic signed [15:0] delay_z;
@@ -235,9 +236,9 @@ module m2l_recurrence_operands (
   logic signed [22:0] gather_factor_x;
   logic signed [22:0] gather_factor_y;
   logic signed [22:0] gather_factor_z;
-  logic signed [8:0]  gather_pair_a;
-  logic signed [8:0]  gather_pair_b;
-  logic signed [8:0]  gather_pair_c;
+  logic signed [7:0]  gather_pair_a;
+  logic signed [7:0]  gather_pair_b;
+  logic signed [7:0]  gather_pair_c;
 
   assign coord_context = issue_context;
 
@@ -290,9 +291,9 @@ module m2l_recurrence_operands (
     factor_x <= gather_factor_x;
     factor_y <= gather_factor_y;
     factor_z <= gather_factor_z;
-    weight_a <= gather_pair_a;
-    weight_b <= gather_pair_b;
-    weight_c <= gather_pair_c;
+    half_weight_a <= gather_pair_a;
+    half_weight_b <= gather_pair_b;
+    half_weight_c <= gather_pair_c;
   end
 
 endmodule

@@ -872,6 +872,11 @@ module m2l_tb;
     pitch = real'(span) / real'(windows);
     $display("[%0d] first local words of list ends %0d cycles apart over %0d interactions", cycle, span, windows);
     $display("FIGURE interaction_cycles %0.2f", pitch);
+
+    // Hold the engine to one interaction every 100 cycles a tile
+    if (pitch > 100.0) begin
+      fail($sformatf("window pitch %0.2f cycles is above 100", pitch));
+    end
   endtask
 
   task automatic run_plain(input string name, input bit throttle);

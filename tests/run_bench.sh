@@ -21,37 +21,37 @@ mapfile -t runs < <(read_config '"\n".join(d["bench"]["plusargs"])')
 
 # Build
 echo "building m2l_tb in $build"
-build_start=$(date +%s.%N)
+build_start=$(date +%s%N)
 # shellcheck disable=SC2086
 verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style \
   --timescale "$timescale" --top-module m2l_tb -Mdir "$build" -o m2l_tb \
   $includes $sources > "$build/build.log" 2>&1 || { tail -n 30 "$build/build.log"; exit 1; }
-echo "build done in $(echo "$(date +%s.%N) - $build_start" | bc) s"
+echo "build done in $(( ($(date +%s%N) - build_start) / 1000000 )) ms"
 
 # Run each entry from the repository root
 failed=0
-total=0
+total_ms=0
 for args in "${runs[@]}"; do
   if [[ -n "$pattern" && "$args" != *"$pattern"* ]]; then
     continue
   fi
   name=$(echo "$args" | sed 's/^+//; s/ +/,/g')
   log="$build/${name//[^A-Za-z0-9_=,]/_}.log"
-  start=$(date +%s.%N)
+  start=$(date +%s%N)
   # shellcheck disable=SC2086
   "$build/m2l_tb" $args "+period_ns=$period" > "$log" 2>&1 || true
-  seconds=$(echo "$(date +%s.%N) - $start" | bc)
-  total=$(echo "$total + $seconds" | bc)
+  ms=$(( ($(date +%s%N) - start) / 1000000 ))
+  total_ms=$((total_ms + ms))
   # Verilator's own closing report lines start with "- "
   verdict=$(grep -v '^- ' "$log" | tail -n 1)
   grep '^FIGURE' "$log" | sed "s/^/  $name: /" || true
   if [[ "$verdict" == "BENCH PASS" ]]; then
-    printf '%-28s %7.2f s  PASS\n' "$name" "$seconds"
+    printf '%-28s %7d ms  PASS\n' "$name" "$ms"
   else
     failed=$((failed + 1))
-    printf '%-28s %7.2f s  FAIL  %s\n' "$name" "$seconds" "$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log" || echo "$verdict")"
+    printf '%-28s %7d ms  FAIL  %s\n' "$name" "$ms" "$(grep -m 1 -E 'ERROR|BENCH FAIL|%Error' "$log" || echo "$verdict")"
   fi
 done
 
-printf 'runs took %.2f s in all, %d failed\n' "$total" "$failed"
+printf 'runs took %d ms in all, %d failed\n' "$total_ms" "$failed"
 [[ $failed -eq 0 ]]

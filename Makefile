@@ -1,0 +1,161 @@
+# Columnar-M2L physical design
+
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.PHONY: FORCE
+.EXPORT_ALL_VARIABLES:
+
+FLOW_HOME ?= /opt/orfs/flow
+YOSYS ?= yosys
+OPENROAD ?= openroad
+THREADS ?= 4
+
+BUILD_DIR := build/$(LEVEL)
+TILE_DIR := build/m2l_tile
+
+include flow/platform.cfg
+RTL_FILES ?= rtl/m2l_pkg.sv $(sort $(filter-out rtl/m2l_pkg.sv,$(wildcard rtl/*.sv)))
+ifdef LEVEL
+include flow/$(LEVEL).cfg
+endif
+
+# The test command: model, bench and mutants at both levels, the tile through placement with
+# the flow checks, and the early sign-off runs
+.PHONY: ci
+ci:
+	bash scripts/ci.sh
+
+# Level targets
+.PHONY: tile-% top-% ci-flow clean-tile clean-top
+tile-%:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile $*
+
+top-%:
+	$(MAKE) --no-print-directory LEVEL=m2l_top $*
+
+# Tile through placement and the flow checks
+ci-flow:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile place check_scan checks
+
+clean-tile:
+	rm -rf build/m2l_tile
+
+clean-top:
+	rm -rf build/m2l_top
+
+# Stage targets of one level
+.PHONY: synth floorplan scan_swap pdn place views report image checks
+synth: $(BUILD_DIR)/1_synth.v
+floorplan: $(BUILD_DIR)/2_floorplan.odb
+scan_swap: $(BUILD_DIR)/3_scan_swap.odb
+pdn: $(BUILD_DIR)/4_pdn.odb
+place: $(BUILD_DIR)/5_place.odb
+views: $(BUILD_DIR)/views/$(LEVEL).lef
+report: $(BUILD_DIR)/reports/5_place_timing.rpt
+image: runs/$(LEVEL)_place.png
+
+# Stage settings and scripts enter each stage's stamp. Only settings from the files or the
+# command line count, because a level's settings reach the other level's make as environment.
+settings = $(foreach name,$(sort $(filter $(1)_%,$(.VARIABLES))),$(if $(filter file command%,$(origin $(name))),$(name)=$($(name))))
+COMMON_SETTINGS = $(call settings,PLATFORM) TECH_LEF=$(TECH_LEF) VT_FLAVORS=$(VT_FLAVORS) DONT_USE=$(DONT_USE)
+SESSION_FILES = flow/load.tcl $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) $(LIBS_SS) $(LIBS_FF) $(MACRO_LIBS) $(LEVEL_VIEWS)
+stamp = scripts/hash_stamp $@ $(filter-out FORCE,$^) $(2) -- $(COMMON_SETTINGS) $(call settings,$(1))
+
+# Run one tool and keep its log and run time
+define run_stage
+	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
+	@echo "[$(LEVEL)] $(1): running, log $(BUILD_DIR)/logs/$(1).log"
+	@start=$$SECONDS; \
+	if $(2) > $(BUILD_DIR)/logs/$(1).log 2>&1; then \
+	  echo "$$((SECONDS - start))" > $(BUILD_DIR)/logs/$(1).seconds; \
+	  echo "[$(LEVEL)] $(1): done in $$((SECONDS - start)) s"; \
+	else \
+	  tail -n 30 $(BUILD_DIR)/logs/$(1).log; \
+	  echo "[$(LEVEL)] $(1): FAILED, see $(BUILD_DIR)/logs/$(1).log"; \
+	  exit 1; \
+	fi
+endef
+openroad = $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) $(1)
+
+# The top reads the tile's views, which the tile's own flow writes
+ifneq ($(LEVEL_VIEWS),)
+$(LEVEL_VIEWS): tile_views
+.PHONY: tile_views
+tile_views:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile views
+endif
+
+# Synthesis
+$(BUILD_DIR)/1_synth.hash: $(SYNTH_RTL) $(SYNTH_MACRO_LIBS) FORCE
+	@$(call stamp,SYNTH,flow/1_synth.tcl flow/abc.script $(LIBS_SS) $(FLOP_LIB))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
+	$(call run_stage,1_synth,$(YOSYS) -c flow/1_synth.tcl)
+	$(call run_stage,1_synth_cells,$(call openroad,flow/report_cells.tcl))
+
+# Floorplan
+$(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
+	@$(call stamp,FLOORPLAN,flow/2_floorplan.tcl $(SESSION_FILES) $(FLOW_SDC) $(TRACKS_TCL) $(LAYER_RC_TCL))
+
+$(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
+	$(call run_stage,2_floorplan,$(call openroad,flow/2_floorplan.tcl))
+
+# Scan flop swap
+$(BUILD_DIR)/3_scan_swap.hash: $(BUILD_DIR)/2_floorplan.odb FORCE
+	@$(call stamp,SCAN,flow/3_scan_swap.tcl $(SESSION_FILES))
+
+$(BUILD_DIR)/3_scan_swap.odb: $(BUILD_DIR)/3_scan_swap.hash
+	$(call run_stage,3_scan_swap,$(call openroad,flow/3_scan_swap.tcl))
+
+# Power grid
+$(BUILD_DIR)/4_pdn.hash: $(BUILD_DIR)/3_scan_swap.odb FORCE
+	@$(call stamp,PDN,flow/4_pdn.tcl $(SESSION_FILES))
+
+$(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.hash
+	$(call run_stage,4_pdn,$(call openroad,flow/4_pdn.tcl))
+
+# Placement
+$(BUILD_DIR)/5_place.hash: $(BUILD_DIR)/4_pdn.odb FORCE
+	@$(call stamp,PLACE,flow/5_place.tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL))
+
+$(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.hash
+	$(call run_stage,5_place,$(call openroad,flow/5_place.tcl))
+
+# Timing reports at both corners
+$(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl
+	$(call run_stage,5_place_report,$(call openroad,flow/report_timing.tcl))
+
+# Layout picture
+runs/$(LEVEL)_place.png: $(BUILD_DIR)/5_place.odb flow/save_image.tcl
+	$(call run_stage,5_place_image,IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
+
+# Abstract and timing views, one corner a session
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/5_place.odb FORCE
+	@$(call stamp,VIEWS,flow/write_views.tcl $(SESSION_FILES) $(VIEWS_SDC))
+
+$(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views.hash
+	@mkdir -p $(BUILD_DIR)/views
+	$(call run_stage,views_ss,VIEW_CORNER=ss $(call openroad,flow/write_views.tcl))
+	$(call run_stage,views_ff,VIEW_CORNER=ff $(call openroad,flow/write_views.tcl))
+
+# Flow checks, on the placed database unless CHECK_DB names another
+checks: $(if $(CHECK_DB),,$(BUILD_DIR)/5_place.odb)
+	$(call run_stage,check_constraints_flow,CHECK_MODE=flow CHECK_SDC="$(FLOW_SDC)" CHECK_SETUP=1 $(call openroad,scripts/check_constraints.tcl))
+	$(call run_stage,check_constraints_func,CHECK_MODE=func CHECK_SDC="$(FUNC_SDC)" CHECK_SETUP=1 $(call openroad,scripts/check_constraints.tcl))
+	$(call run_stage,check_constraints_shift,CHECK_MODE=shift CHECK_SDC="$(SHIFT_SDC)" CHECK_SETUP=0 $(call openroad,scripts/check_constraints.tcl))
+	$(call run_stage,check_macros,$(call openroad,scripts/check_macros.tcl))
+	$(call run_stage,check_supply,$(call openroad,scripts/check_supply.tcl))
+	$(call run_stage,check_floorplan,$(call openroad,scripts/check_floorplan.tcl))
+	@echo "[$(LEVEL)] checks: PASS"
+
+# Scan check on the scan-swapped database
+.PHONY: check_scan
+check_scan: $(BUILD_DIR)/3_scan_swap.odb
+	$(call run_stage,check_scan,CHECK_DB=$(BUILD_DIR)/3_scan_swap.odb CHECK_SCAN_ONLY=1 $(call openroad,scripts/check_floorplan.tcl))
+
+# Run a Tcl script of your own in the level's environment (SCRIPT=file.tcl)
+.PHONY: session
+session:
+	$(call openroad,$(SCRIPT))

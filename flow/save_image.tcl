@@ -1,0 +1,11 @@
+# Layout picture
+
+read_db $::env(BUILD_DIR)/5_place.odb
+
+# Show cells, pins and blockages without the supply grid and rails
+set options {}
+foreach control [concat {Nets/Power Nets/Ground} [lmap layer $::env(IMAGE_HIDDEN_LAYERS) {string cat Layers/ $layer}]] {
+  lappend options -display_option [list $control false]
+}
+save_image -width $::env(IMAGE_WIDTH) {*}$options [file normalize $::env(IMAGE_FILE)]
+puts "image: $::env(IMAGE_FILE)"

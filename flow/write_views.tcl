@@ -1,0 +1,60 @@
+# Abstract and timing views
+
+source flow/load.tcl
+
+# Load one corner only, so that the view gets that corner's clock-to-output
+set corner $::env(VIEW_CORNER)
+load_design $build/5_place.odb [list $corner]
+foreach sdc $::env(VIEWS_SDC) {
+  read_constraints $sdc
+}
+estimate_parasitics -placement
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+file mkdir $build/views
+
+# Write the timing model
+write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
+puts "views: $build/views/${level}_$corner.lib"
+if {$corner ne "ss"} {
+  exit
+}
+
+# Cover every routing layer that the level uses, so that the top routes over none of it
+set die [$block getDieArea]
+foreach layer $::env(VIEWS_COVERED_LAYERS) {
+  odb::dbObstruction_create $block [$tech findLayer $layer] [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+}
+write_abstract_lef -bloat_occupied_layers $build/views/$level.covered.lef
+
+# Open the band layer again under its band, which the top routes over
+set band_top 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box isVia]} {
+    continue
+  }
+  if {[[$box getTechLayer] getName] eq $::env(VIEWS_BAND_LAYER) && [$box yMin] == [$die yMin]
+      && [$box getDX] == [$die dx] && [$box getDY] < [$die dy]} {
+    set band_top [$box yMax]
+  }
+}
+if {$band_top == 0} {
+  error "views: no $::env(VIEWS_BAND_LAYER) band found"
+}
+set file [open $build/views/$level.covered.lef r]
+set text [read $file]
+close $file
+set cover_pattern [format {    LAYER %s ;\n     RECT  [0-9. ]+ ;} $::env(VIEWS_BAND_LAYER)]
+set outer [format "    LAYER %s ;\n     RECT  0 %s %s %s ;" $::env(VIEWS_BAND_LAYER) \
+  [expr {$band_top / double($dbu)}] [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+if {[regsub $cover_pattern $text $outer text] != 1} {
+  error "views: no $::env(VIEWS_BAND_LAYER) cover in the abstract"
+}
+set file [open $build/views/$level.lef w]
+puts -nonewline $file $text
+close $file
+file delete $build/views/$level.covered.lef
+puts [format "views: %s with %s open up to y = %.3f um" $build/views/$level.lef \
+  $::env(VIEWS_BAND_LAYER) [expr {$band_top / double($dbu)}]]

@@ -129,7 +129,8 @@ $(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_ti
 
 # Layout picture
 runs/$(LEVEL)_place.png: $(BUILD_DIR)/5_place.odb flow/save_image.tcl
-	$(call run_stage,5_place_image,IMAGE_FILE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
+	$(call run_stage,5_place_image,IMAGE_FILE=$(BUILD_DIR)/5_place_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
+	magick $(BUILD_DIR)/5_place_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
 
 # Abstract and timing views, one corner a session
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/5_place.odb FORCE

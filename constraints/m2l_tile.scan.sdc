@@ -5,3 +5,8 @@
 unset_case_analysis [get_ports scan_en]
 # The same holds for test_mode, which selects the raw resets.
 unset_case_analysis [get_ports test_mode]
+
+# scan_en and test_mode change only while the tester clocks the design at the 100 MHz shift
+# period, and the functional mode holds them by case analysis, so their paths into either
+# clock's registers get the 10 ns of the shift period here. Hold is timed as usual.
+set_max_delay 10000 -from [get_ports {scan_en test_mode}]

@@ -80,12 +80,15 @@ set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The raw rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# The raw ring_rst_n is bounded the same way into the registers and tiles. Its path through
-# the ring_out_valid gate stays a ring_clk path, because a 1 ns bound cannot hold beside the
-# 4 ns output budget of that pin.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -data_pins]
+# The raw ring_rst_n is bounded the same way into the registers and tiles. Its paths through
+# a ring_out_valid gate stay ring_clk paths: the top's own gate because a 1 ns bound cannot
+# hold beside the 4 ns output budget of its pin, and each tile's gate into the next tile's
+# ring input because that node is itself entering reset and drops the cut frame, while the
+# return wire from n3 to s0 alone takes most of 1 ns.
+set ring_reset_targets [delete_from_list [all_registers -data_pins] [get_pins {u_tile_*/ring_in_valid u_tile_*/ring_in_data*}]]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
 # The raw ring_rst_n has no hold relation to the registers it reaches.
-set_false_path -hold -from [get_ports ring_rst_n] -to [all_registers -data_pins]
+set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
 
 # Every crossing from clk to ring_clk goes through a two-flop synchronizer or a bus held
 # stable by the four-phase handshake, so only its delay is bounded.

@@ -62,7 +62,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - Three lanes give 134-cycle windows, which a goal of 100 rejects, and a fourth
        copy would serve no lane.
      - LANES is 4, the goal is 100, and there is one copy per lane.
-     - ``workload`` run. First-synthesis record in ``runs/`` (not run yet)
+     - ``workload`` run, which fails above 100 cycles an interaction. The first
+       synthesis at both lane counts (``runs/lanes-decision.rst``)
    * - R6
      - serious
      - A ring write to a ``clk``-domain register during a compute reset alone is lost
@@ -93,7 +94,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - The lanes, about 1,450 µm², placed in the band (1,667 µm²) would sit at 87%
        density where the tile has no M6.
      - The lanes take the spine-side half of the tile.
-     - Tile placement density under the band (not run yet)
+     - ``scripts/check_floorplan.tcl`` on the placed tile: 56.7% under the band against
+       57.4% overall (m2l_tile-place-01)
    * - R10
      - minor
      - The feed path to n0 is one cycle shorter than the broadcast path, so the first
@@ -133,7 +135,7 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        synthesis 1.5 times as large still passes the size check.
      - No change. Synthesis settings alone move the count by half. The size target is
        the placed count against 225,000.
-     - First-synthesis record in ``runs/`` and placed counts per level (not run yet)
+     - ``runs/lanes-decision.rst`` and the placed counts in ``runs/runs.csv``
    * - R16
      - serious
      - A reset asserted asynchronously into registers with a synchronous reset can

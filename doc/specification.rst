@@ -341,10 +341,13 @@ Step program
 
 The seed is a step program around one 17 x 17 multiplier with three stages (operand
 registers, product, 64-bit accumulate) and a rounder that shifts right by 0 to 30
-places, half to even. A product issued in step k reaches the accumulator at the end of
-step k + 2, so a step that reads the accumulator comes three steps after the last
-product it needs. Wide operands are split into 17-bit pieces and their products are
-added at the matching shift.
+places, half to even. The operand stage stores B as nine radix-4 Booth digits, and the
+product stage compresses the nine rows in carry-save form before its one addition. A
+product issued in step k reaches the accumulator at the end of step k + 2, so a step
+that reads the accumulator comes three steps after the last product it needs. Wide
+operands are split into 17-bit pieces and their products are added at the matching
+shift. Every parameter write leaves the seed through a register, so it reaches the
+recurrence one cycle after its step.
 
 .. list-table::
    :header-rows: 1
@@ -378,8 +381,9 @@ added at the matching shift.
      - Round and write D0 at step 34 and R_n at step 34 + 2n
 
 If the seed takes an offset at the end of cycle 0, it reaches step 30 in cycle 31 + j.
-For 2 ≤ r < 8, j is 1 or 2. With a free context it writes the offset in that cycle,
-D0 four cycles later and R_n 4 + 2n cycles later. It takes the next offset 17 cycles
+For 2 ≤ r < 8, j is 1 or 2. With a free context the offset reaches the recurrence's
+context in the next cycle, D0 four cycles after the offset and R_n 4 + 2n cycles after
+it. It takes the next offset 17 cycles
 after step 30.
 
 Recurrence
@@ -1137,8 +1141,8 @@ Quick unit syntheses (``scripts/unit_timing.sh``, the flow's synthesis script, S
 ideal clock, zero port budgets and no wires) give first estimates; the run is
 unit-timing-01 in the run records. The recurrence's worst stage takes 669 ps (the gather
 of the term factors), where the earlier form, with 23 x 12 half products and a scaling in
-three 8-bit slices, took 1,044 ps in the half products. The seed's worst is 832 ps, in its
-17 x 17 product and the 64-bit accumulate. The tile misses by up to about 50 ps in the
+three 8-bit slices, took 1,044 ps in the half products. The seed's worst is 797 ps, in its
+17 x 17 product, and 785 ps in its 64-bit accumulate. The tile misses by up to about 50 ps in the
 multiply, sum and accumulate stages with RVT cells only, and has 190 ps or more of slack
 in every stage with LVT cells only. Placed figures are in the run records.
 

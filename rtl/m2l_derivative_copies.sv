@@ -71,8 +71,18 @@ module m2l_derivative_copies (
   assign copy_mask = result_element[0] ? {16'd0, 24'hffffff, 24'd0} : {40'd0, 24'hffffff};
 
   // Check the slot protocol and that offsets complete in order
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!(slot_free && held == 2'd0))
         else $error("slot_free with no slot held");
       assert (!(start && held == 2'd3))
@@ -83,5 +93,6 @@ module m2l_derivative_copies (
       end
     end
   end
+  `endif
 
 endmodule

@@ -140,11 +140,22 @@ module m2l_drain_merge
     end
 
     // Check that the tile drains in group and lane order
+    `ifndef SYNTHESIS
+    // Check only after the first reset, because the flops power up in any state
+    logic reset_seen = 1'b0;
+
     always_ff @(posedge clk) begin
-      if (rst_n && push) begin
+      if (!rst_n) begin
+        reset_seen <= 1'b1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst_n && reset_seen && push) begin
         assert (drn_local[tile] == 5'(GROUPS) * {3'd0, lane_q} + {2'd0, group_q});
       end
     end
+    `endif
   end
 
   // Report a group once every tile has handed over its words

@@ -202,8 +202,18 @@ module m2l_recurrence_context #(
   end
 
   // Check one word read per bank and step
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && issue) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && issue) begin
       assert (!(x1_read && (x3_now || prefetch)))
         else $error("X1 and X3 read the order n-1 bank in one step");
       assert (!(y1_read && y3_read))
@@ -212,5 +222,6 @@ module m2l_recurrence_context #(
         else $error("X3 word read early but not used");
     end
   end
+  `endif
 
 endmodule

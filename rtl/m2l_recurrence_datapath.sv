@@ -375,11 +375,22 @@ module m2l_recurrence_datapath (
     end
   end
 
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && tag_valid[4]) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && tag_valid[4]) begin
       assert (4'(stamp - tag_stamp[4]) == 4'(LOOP - 1))
         else $error("element %0d written %0d cycles after its reads", tag_element[4], 4'(stamp - tag_stamp[4]));
     end
   end
+  `endif
 
 endmodule

@@ -201,8 +201,18 @@ module m2l_recurrence_issue (
     history_order[0] <= order[chosen];
   end
 
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && issuing) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && issuing) begin
       for (int i = 0; i < LOOP - 1; i++) begin
         assert (!(history_valid[i] && history_context[i] == chosen
                   && history_order[i] < order[chosen]
@@ -211,5 +221,6 @@ module m2l_recurrence_issue (
       end
     end
   end
+  `endif
 
 endmodule

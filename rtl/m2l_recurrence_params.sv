@@ -67,11 +67,22 @@ module m2l_recurrence_params (
     end
   end
 
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && scale_read && scale_order != 3'd0) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen && scale_read && scale_order != 3'd0) begin
       assert (written[scale_context][scale_order + 3'd1])
         else $error("scale R%0d read before the seed wrote it", scale_order);
     end
   end
+  `endif
 
 endmodule

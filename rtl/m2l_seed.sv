@@ -80,7 +80,8 @@ module m2l_seed (
   logic [16:0] operand_a_next;
   logic [16:0] operand_b_next;
   logic [16:0] operand_a;
-  logic [16:0] operand_b;
+  logic [18:0] recode_b;
+  logic [8:0][2:0] digit_b;
   logic        stage1_valid;
   logic        stage1_clear;
   logic [2:0]  stage1_shift;
@@ -100,6 +101,9 @@ module m2l_seed (
   logic [50:0] round_below;
   logic        round_up;
   logic [23:0] rounded;
+  logic        write_next;
+  logic [2:0]  select_next;
+  logic [47:0] data_next;
   logic [6:0]  table_index;
 
   assign off_ready = ~busy;
@@ -293,11 +297,27 @@ module m2l_seed (
     end
   end
 
-  // Issue one product a cycle
+  // Recode three multiplier bits {2j+1, 2j, 2j-1} into a radix-4 Booth digit {negative, one, two}
+  function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+    logic negative;
+    logic one;
+    logic two;
+    negative = bits[2] & ~(bits[1] & bits[0]);
+    one = bits[1] ^ bits[0];
+    two = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+    return {negative, one, two};
+  endfunction
+
+  // Issue one product a cycle. Operand B is stored as its nine Booth digits, so that the
+  // recoding is done in this stage and not in the multiply.
+  assign recode_b = {1'b0, operand_b_next, 1'b0};
+
   always_ff @(posedge clk) begin
     if (busy && op_issue) begin
       operand_a <= operand_a_next;
-      operand_b <= operand_b_next;
+      for (int j = 0; j < 9; j++) begin
+        digit_b[j] <= booth_digit(recode_b[2 * j +: 3]);
+      end
     end
   end
 
@@ -318,10 +338,62 @@ module m2l_seed (
     stage2_shift <= stage1_shift;
   end
 
-  // Multiply
+  // Form digit times A as a 19-bit row with its sign bit inverted. The row then counts 2^18
+  // too much, and a negative digit still lacks the 1 of its two's complement.
+  function automatic logic [18:0] product_row(input logic [2:0] digit, input logic [16:0] operand);
+    logic [18:0] multiple;
+    logic [18:0] row;
+    multiple = ({19{digit[1]}} & {2'b00, operand}) | ({19{digit[0]}} & {1'b0, operand, 1'b0});
+    row = multiple ^ {19{digit[2]}};
+    return {~row[18], row[17:0]};
+  endfunction
+
+  // Remove the excess of the nine inverted sign bits, modulo 2^36
+  function automatic logic [35:0] product_bias();
+    logic [35:0] bias;
+    bias = '0;
+    for (int j = 0; j < 9; j++) begin
+      bias = bias - (36'(1) << (18 + 2 * j));
+    end
+    return bias;
+  endfunction
+
+  localparam logic [35:0] PRODUCT_BIAS = product_bias();
+
+  // Compress rows three into two, keeping their sum modulo 2^36
+  function automatic logic [9:0][35:0] compress_rows(input logic [9:0][35:0] rows);
+    logic [9:0][35:0] next;
+    next = '0;
+    for (int i = 0; i < 3; i++) begin
+      next[2 * i] = rows[3 * i] ^ rows[3 * i + 1] ^ rows[3 * i + 2];
+      next[2 * i + 1] = ((rows[3 * i] & rows[3 * i + 1]) | (rows[3 * i] & rows[3 * i + 2])
+                         | (rows[3 * i + 1] & rows[3 * i + 2])) << 1;
+    end
+    next[6] = rows[9];
+    return next;
+  endfunction
+
+  // Form the Booth rows of A x B. Each negative digit's 1 goes into a free low column of the
+  // next row, and the last one into the bias row.
+  logic [9:0][35:0] product_rows;
+  logic [9:0][35:0] product_pair;
+
+  always_comb begin
+    logic [35:0] one;
+    one = '0;
+    for (int j = 0; j < 9; j++) begin
+      product_rows[j] = (36'(product_row(digit_b[j], operand_a)) << (2 * j)) | one;
+      one = 36'(digit_b[j][2]) << (2 * j);
+    end
+    product_rows[9] = PRODUCT_BIAS | one;
+  end
+
+  // Multiply: compress the ten rows to two in five levels and add them
+  assign product_pair = compress_rows(compress_rows(compress_rows(compress_rows(compress_rows(product_rows)))));
+
   always_ff @(posedge clk) begin
     if (stage1_valid) begin
-      product <= operand_a * operand_b;
+      product <= 34'(product_pair[0] + product_pair[1]);
     end
   end
 
@@ -383,20 +455,33 @@ module m2l_seed (
   assign round_up = |(round_input & round_half) & (|(round_input & round_below) | round_shifted[0]);
   assign rounded = round_shifted[23:0] + 24'(round_up);
 
-  // Write the context parameters
+  // Write the context parameters. The write leaves through a register, because the rounding
+  // and the recurrence's parameter registers lie far apart.
   always_comb begin
-    param_write = 1'b0;
-    param_select = PARAM_COORDS;
-    param_data = {coord_z, coord_y, coord_x};
+    write_next = 1'b0;
+    select_next = PARAM_COORDS;
+    data_next = {coord_z, coord_y, coord_x};
     if (busy && step == STEP_GRANT && granted) begin
-      param_write = 1'b1;
+      write_next = 1'b1;
     end else if (busy && round_write) begin
-      param_write = 1'b1;
-      param_select = round_select;
-      param_data = 48'(rounded);
+      write_next = 1'b1;
+      select_next = round_select;
+      data_next = 48'(rounded);
     end
   end
 
-  assign param_context = load_context;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      param_write <= 1'b0;
+    end else begin
+      param_write <= write_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    param_context <= load_context;
+    param_select <= select_next;
+    param_data <= data_next;
+  end
 
 endmodule

@@ -77,10 +77,21 @@ module m2l_tile_drain
 
   // Check that no local is written again before it has been drained
   // The top withholds valid cycles to keep this true, so a failure points at the top's drain rule.
+  `ifndef SYNTHESIS
+  // Check only after the first reset, because the flops power up in any state
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert ((local_update & pending_q & ~cleared) == '0);
     end
   end
+  `endif
 
 endmodule

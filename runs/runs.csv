@@ -1,2 +1,3 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,commit
-m2l_tile-place-01,m2l_tile,place,1.8,0.0,-0.5,0,0,4277.8,31224,8fff766
+m2l_tile-place-01,m2l_tile,place,1.8,0.0,-0.5,0,not routed,4277.8,31224,8fff766
+m2l_top-place-01,m2l_top,place,-352.7,-265166.1,not run,not run,not routed,not run,not run,09fc66f

@@ -23,16 +23,25 @@ Worst endpoints::
     u_datapath/low_x[33]_reg/D        954.17 1044.30  -90.13 (VIOLATED)   earlier form
     u_datapath/scaled_0[52]_reg/D     952.65 1036.10  -83.45 (VIOLATED)   earlier form
     u_operands/gather_factor_x[19]_reg/D  954.16  669.18  284.98 (MET)    Booth form
-    product[25]_reg/D                 961.50  831.63  129.88 (MET)        seed
+    product[25]_reg/D                 961.50  831.63  129.88 (MET)        seed, first form
+    product[28]_reg/D                 954.09  797.04  157.06 (MET)        seed, Booth digits
 
 =====================  ==============  ==============  ================
 unit                   worst arrival   worst slack     cell area (um2)
 =====================  ==============  ==============  ================
 recurrence, earlier    1,044 ps        -90 ps          4,161
 recurrence, Booth      669 ps          +285 ps         3,246
-seed                   832 ps          +130 ps         642
+seed, first form       832 ps          +130 ps         642
+seed, Booth digits     797 ps          +157 ps         582
 =====================  ==============  ==============  ================
 
-The new form also takes 22% less cell area. The seed's 17 x 17 product and 64-bit
-accumulate are the slowest arithmetic left in the top, with about 130 ps for wires.
+The new form also takes 22% less cell area.
+
+The first top placement (m2l_top-place-01) then missed by 76 ps in the seed's product.
+The seed's operand stage now stores B as nine Booth digits, and the product stage
+compresses the rows in carry-save form before one addition. The seed's product falls
+from 832 to 797 ps here, and its 64-bit accumulate (785 ps) is now about as long.
+ABC's result did not change with its delay target between 600 and 800 ps
+(``UNIT_ABC_DELAY``), because the flow's ABC script sizes for delay without a target.
+
 These figures have no placement or wire load, so they are estimates.

@@ -25,7 +25,7 @@ FLOP_LIB=$(setting FLOP_LIB)
 TIE_HI=$(setting TIE_HI)
 TIE_LO=$(setting TIE_LO)
 export LEVEL=$module BUILD_DIR=$out SYNTH_MACRO_LIBS=$MACRO_LIBS SYNTH_BLACKBOXES="" \
-  SYNTH_KEEP_MODULES="" SYNTH_RTL="$*" SYNTH_ABC_VTS="LVT RVT" SYNTH_ABC_DELAY=800 \
+  SYNTH_KEEP_MODULES="" SYNTH_RTL="$*" SYNTH_ABC_VTS="LVT RVT" SYNTH_ABC_DELAY=${UNIT_ABC_DELAY:-800} \
   SYNTH_ABC_DRIVER=BUFx2_ASAP7_75t_L SYNTH_ABC_LOAD=3.9
 if [[ -z $LIBS_SS ]]; then
   echo "unit_timing: no cell libraries from the flow settings" >&2

@@ -6,7 +6,7 @@ cd "$(dirname "$0")/.."
 # Take the configuration (design.json) and an optional filter on the plusargs
 config=${1:-design.json}
 pattern=${2:-}
-build=build/bench
+build=${BENCH_BUILD:-build/bench}
 mkdir -p "$build"
 
 # Read sources and runs from the design entry

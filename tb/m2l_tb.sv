@@ -27,6 +27,7 @@ module m2l_tb;
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_HOLDOFF = 2;
+  localparam int READY_PAUSE = 3;
 
   // Clocks and resets
   real period_ns = 1.0;
@@ -331,6 +332,9 @@ module m2l_tb;
   int holdoff_waited = 0;
   int holdoff_at [2];
   int holdoff_length [2];
+  int sink_taken = 0;
+  bit pause_armed = 1'b0;
+  int pause_word = 0;
 
   function automatic void plan_holdoff();
     holdoff_stage = 0;
@@ -343,6 +347,7 @@ module m2l_tb;
 
   always @(posedge clk) begin : local_sink
     if (rst_n && loc_tvalid && loc_tready) begin
+      sink_taken++;
       holdoff_taken++;
       if (holdoff_taken == LIST_END_WORDS) begin
         holdoff_taken = 0;
@@ -351,6 +356,8 @@ module m2l_tb;
     end
     if (loc_policy == READY_RANDOM) begin
       loc_tready <= chance(loc_ready_percent);
+    end else if (loc_policy == READY_PAUSE && pause_armed && sink_taken == pause_word) begin
+      loc_tready <= 1'b0;
     end else if (loc_policy == READY_HOLDOFF && holdoff_stage < 2 && holdoff_taken == holdoff_at[holdoff_stage]) begin
       if (loc_tvalid) holdoff_waited++;
       if (holdoff_waited >= holdoff_length[holdoff_stage]) begin
@@ -373,6 +380,7 @@ module m2l_tb;
   int mon_list_ends = 0;
   int mon_frames = 0;
   int mon_swaps = 0;
+  int mon_tile_locals [TILES];
   bit mon_list_open = 1'b0;
   int mon_fill_change = 0;
   int mismatches = 0;
@@ -397,9 +405,11 @@ module m2l_tb;
     mon_list_ends = 0;
     mon_frames = 0;
     mon_swaps = 0;
+    foreach (mon_tile_locals[t]) mon_tile_locals[t] = 0;
     mon_list_open = 1'b0;
     mon_fill_change = cycle;
     last_transfer = cycle;
+    sink_taken = 0;
     holdoff_taken = 0;
     plan_holdoff();
   endfunction
@@ -449,6 +459,7 @@ module m2l_tb;
       end
     end
     if (mon_locals % LIST_END_WORDS == 0 && list_end < MAX_LIST_ENDS) list_end_first[list_end] = cycle;
+    mon_tile_locals[loc_tid]++;
     mon_locals++;
     if (mon_locals % LIST_END_WORDS == 0)
       $display("[%0d] list end %0d of %0d drained", cycle, mon_locals / LIST_END_WORDS, num_list_ends);
@@ -1195,6 +1206,17 @@ module m2l_tb;
       for (int i = 0; i < 2; i++) expect_read(node, REG_DRAINS + 8'(i), 8'h00, 1'b1, "DRAINS after reset");
     end
 
+    // Read every node with the reset synchronizers bypassed
+    // test_mode drives the internal resets straight from the pins, which are both high here, so
+    // every node must keep decoding frames.
+    test_mode = 1'b1;
+    $display("[%0d] test_mode set with both reset pins high", cycle);
+    expect_read(0, REG_ID, TOP_ID, 1'b1, "top ID with test_mode set");
+    for (int node = 1; node <= LAST_NODE; node++)
+      expect_read(node, REG_ID, 8'(node - 1), 1'b1, "tile ID with test_mode set");
+    expect_read(LAST_NODE, REG_WINDOWS, 8'h00, 1'b1, "WINDOWS with test_mode set");
+    test_mode = 1'b0;
+
     // Try unmapped and read-only registers and positions past the last node
     expect_read(0, 8'h08, 8'h00, 1'b0, "unmapped top register");
     expect_read(0, 8'hFF, 8'h00, 1'b0, "unmapped top register");
@@ -1328,6 +1350,80 @@ module m2l_tb;
     expect_read(0, REG_STATUS, status_expected(1'b0), 1'b1, "STATUS after the case");
     check_counters("after the case", num_interactions, num_list_ends);
     for (int node = 0; node <= LAST_NODE; node++) expect_read(node, REG_SCRATCH, scratch[node], 1'b1, "scratch kept");
+
+    run_paused_drains();
+  endtask
+
+  // Read the drain counters of every tile while the local stream is paused
+  // A tile hands its locals to the merge ahead of the stream, so each count lies between the words
+  // seen from that tile and 20 for every list end taken on the link.
+  task automatic run_paused_drains();
+    int pause_at [4];
+    logic [7:0] low;
+    logic [7:0] high;
+    logic [7:0] paused;
+    logic [7:0] again;
+    int drains;
+    int limit;
+
+    // Pause near the end of a different group in each list end
+    // Tile 0 has then handed over part of the next group, which leaves its count odd.
+    pause_at = '{29, LIST_END_WORDS + 61, 2 * LIST_END_WORDS + 93, 3 * LIST_END_WORDS + 125};
+
+    // Restart on a short case with the stream paused
+    @(negedge clk);
+    reset_level_n = 1'b0;
+    repeat (3) @(posedge clk);
+    load_case("single");
+    loc_policy = READY_PAUSE;
+    pause_word = pause_at[0];
+    pause_armed = 1'b1;
+    start_with_release();
+
+    for (int i = 0; i < 4 && pause_at[i] < num_locals; i++) begin
+
+      // Wait for the pause to settle
+      while (mon_locals < pause_at[i]) @(posedge clk);
+      repeat (200) @(posedge clk);
+      limit = 20 * mon_list_ends;
+      $display("[%0d] local stream paused after word %0d", cycle, mon_locals);
+
+      // Check every tile's count against the port
+      for (int t = 0; t < TILES; t++) begin
+        read_register(t + 1, REG_DRAINS, "DRAINS low with the stream paused", low);
+        read_register(t + 1, REG_DRAINS + 8'h01, "DRAINS high with the stream paused", high);
+        drains = int'({high, low});
+        if (t == 0) paused = low;
+        $display("[%0d] tile %0d DRAINS %0d with %0d of its words taken, at most %0d", cycle, t, drains,
+                 mon_tile_locals[t], limit);
+        if (drains < mon_tile_locals[t] || drains > limit)
+          fail($sformatf("tile %0d DRAINS reads %0d with the stream paused, expected %0d to %0d", t, drains,
+                         mon_tile_locals[t], limit));
+      end
+
+      // Restart the stream 2 ns after E2 of a DRAINS read at node 1
+      // The acknowledge sits in the first synchronizer flop by E2 and holds its data, so the
+      // answer must still be the paused count. Node 1 takes byte k at the edge that samples
+      // byte k + 2 on ring_in. The restart moves the stop to the next list end.
+      fork
+        read_register(1, REG_DRAINS, "DRAINS low as the stream restarts", again);
+        begin
+          wait (ring_in_valid);
+          repeat (5) @(posedge ring_clk);
+          #2.0;
+          if (i < 3) pause_word = pause_at[i + 1];
+          else pause_armed = 1'b0;
+        end
+      join
+      if (again != paused)
+        fail($sformatf("tile 0 DRAINS low reads 0x%02h as the stream restarts, expected the paused 0x%02h", again,
+                       paused));
+    end
+
+    // Finish the case and check the totals
+    pause_armed = 1'b0;
+    wait_case_done();
+    check_counters("after the paused drains", num_interactions, num_list_ends);
   endtask
 
   // Test selection

@@ -52,7 +52,7 @@ floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan_swap: $(BUILD_DIR)/3_scan_swap.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
-views: $(BUILD_DIR)/views/$(LEVEL).lef
+views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_tt.lib
 report: $(BUILD_DIR)/reports/5_place_timing.rpt
 image: runs/$(LEVEL)_place.png
 
@@ -140,6 +140,11 @@ $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views.hash
 	@mkdir -p $(BUILD_DIR)/views
 	$(call run_stage,views_ss,VIEW_CORNER=ss $(call openroad,flow/write_views.tcl))
 	$(call run_stage,views_ff,VIEW_CORNER=ff $(call openroad,flow/write_views.tcl))
+
+# The typical view, for the sign-off runs that time a typical corner
+$(BUILD_DIR)/views/$(LEVEL)_tt.lib: $(BUILD_DIR)/views.hash
+	@mkdir -p $(BUILD_DIR)/views
+	$(call run_stage,views_tt,VIEW_CORNER=tt $(call openroad,flow/write_views.tcl))
 
 # Flow checks, on the placed database unless CHECK_DB names another
 checks: $(if $(CHECK_DB),,$(BUILD_DIR)/5_place.odb)

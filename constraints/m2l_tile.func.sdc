@@ -59,19 +59,16 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[1]}]
 
 # Resets
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+# The ring master drives ring_rst_n from its ring_clk domain like the ring inputs, so the pin
+# is timed to ring_clk with their budget. Its synchronizer still releases the nodes on an edge.
+set_input_delay {*}$ring_edge -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # The raw rst_n is asynchronous and reaches only the first stage of the reset synchronizer,
 # so its paths are bounded in time instead of timed to clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The raw rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# The raw ring_rst_n is bounded the same way into the registers. Its path through the
-# ring_out_valid gate stays a ring_clk path, because a 1 ns bound cannot hold beside the
-# 4 ns output budget of that pin.
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to [all_registers -data_pins]
-# The raw ring_rst_n has no hold relation to the registers it reaches.
-set_false_path -hold -from [get_ports ring_rst_n] -to [all_registers -data_pins]
 
 # Every crossing from clk to ring_clk goes through a two-flop synchronizer or a bus held
 # stable by the four-phase handshake, so only its delay is bounded.

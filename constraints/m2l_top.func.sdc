@@ -72,7 +72,10 @@ set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 
 # Resets
 set_input_delay {*}$clk_edge 0 [get_ports rst_n]
-set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
+# The ring master drives ring_rst_n from its ring_clk domain like the ring inputs, so the pin
+# is timed to ring_clk with their budget. Its synchronizer still releases the nodes on an edge.
+set_input_delay {*}$ring_edge -max 4000 [get_ports ring_rst_n]
+set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # The raw rst_n is asynchronous. It reaches the first stage of each reset synchronizer, here
 # and in the tiles, and the gates beside mom_tready, rec_ready and loc_tvalid, so all its paths
@@ -80,15 +83,6 @@ set_input_delay {*}$ring_edge 0 [get_ports ring_rst_n]
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The raw rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]
-# The raw ring_rst_n is bounded the same way into the registers and tiles. Its paths through
-# a ring_out_valid gate stay ring_clk paths: the top's own gate because a 1 ns bound cannot
-# hold beside the 4 ns output budget of its pin, and each tile's gate into the next tile's
-# ring input because that node is itself entering reset and drops the cut frame, while the
-# return wire from n3 to s0 alone takes most of 1 ns.
-set ring_reset_targets [delete_from_list [all_registers -data_pins] [get_pins {u_tile_*/ring_in_valid u_tile_*/ring_in_data*}]]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports ring_rst_n] -to $ring_reset_targets
-# The raw ring_rst_n has no hold relation to the registers it reaches.
-set_false_path -hold -from [get_ports ring_rst_n] -to $ring_reset_targets
 
 # Every crossing from clk to ring_clk goes through a two-flop synchronizer or a bus held
 # stable by the four-phase handshake, so only its delay is bounded.

@@ -88,7 +88,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        feed, 347 wires against 260 tracks.
      - The drains run along the spine to buffers at the tile columns. The band carries
        the broadcast and the feed, about 150 tracks.
-     - Top global-route congestion over the bands (not run yet)
+     - Global route of the placed top (m2l_top-place-02): no overflow over the tile
+       bands. The spine overflows beside a pair of register files, which is open.
    * - R9
      - serious
      - The lanes, about 1,450 µm², placed in the band (1,667 µm²) would sit at 87%
@@ -108,7 +109,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - ``fakeram_256x64`` is 42 µm high with its pins on a 42 µm edge, and a 40 µm spine
        cannot hold it upright.
      - The spine is at least 46 µm high.
-     - Floorplan check of the placed top (not run yet)
+     - ``scripts/check_floorplan.tcl`` on the placed top, which holds the spine to at
+       least 46 µm (48.6 µm in m2l_top-place-03)
    * - R12
      - minor
      - A register behind a clock gate that is off during reset gets no edge, so its

@@ -54,9 +54,9 @@ Ports
    * - ``ring_rst_n``
      - in
      - 1
-     - none
+     - ``ring_clk``
      -
-     - Ring reset, active low
+     - Ring reset, active low, driven from the ring master's ``ring_clk`` domain
    * - ``mom_tdata``
      - in
      - 64

@@ -938,11 +938,14 @@ asynchronous reset. Data registers that are always written before they are read 
 no reset. ``test_mode`` bypasses the synchronizer so that scan capture controls the
 reset from the pin.
 
-The raw resets are used asynchronously only at port gates next to the pins. At the top
+The raw resets are used only at port gates next to the pins. At the top
 ``mom_tready``, ``rec_ready`` and ``loc_tvalid`` are ANDed with ``rst_n`` and
 ``ring_out_valid`` with ``ring_rst_n``, and every tile ANDs its ``ring_out_valid`` with
-``ring_rst_n``. These outputs fall with the reset pin and not two or three edges later,
-and the path from each reset pin to its gates is bounded by a ``set_max_delay``.
+``ring_rst_n``. These outputs fall with the reset pin and not two or three edges later.
+``rst_n`` is asynchronous, and its paths to the gates and to the first synchronizer
+stages are bounded by a ``set_max_delay`` of 1 ns. ``ring_rst_n`` is driven from the
+ring master's ``ring_clk`` domain like the other ring inputs, with their 4 ns budget, so
+its paths are timed to ``ring_clk``.
 Because every level synchronizes for itself, two levels can leave reset one edge apart.
 This is harmless, because nothing passes between the levels in the first cycles after a
 release.

@@ -67,14 +67,14 @@ foreach unit [lsort [dict keys $units]] {
 
 # Routability from a global route that is not kept
 set log $build/logs/5_place_global_route.log
-tee -file $log {global_route -allow_congestion -verbose}
+tee -file $log [list global_route -allow_congestion -congestion_iterations $::env(REPORT_CONGESTION_ITERATIONS) -verbose]
 set route [open $log r]
 set text [read $route]
 close $route
 if {![regexp -line {^Total\s+\d+\s+\d+\s+([0-9.]+)%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $text -> usage overflow]} {
   error "no congestion summary in $log"
 }
-puts $file "routing_usage_pct $usage overflow $overflow"
+puts $file "routing_usage_pct $usage overflow $overflow congestion_iterations $::env(REPORT_CONGESTION_ITERATIONS)"
 close $file
 
 set file [open $reports/5_place_timing.rpt r]

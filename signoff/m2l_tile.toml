@@ -8,11 +8,79 @@ gds = "build/m2l_tile/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/m2l_tile.func.sdc"]
+sdc = ["constraints/m2l_tile.func.sdc", "constraints/m2l_tile.clock_drivers.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/m2l_tile.shift.sdc"]
+sdc = ["constraints/m2l_tile.shift.sdc", "constraints/m2l_tile.clock_drivers.sdc"]
+
+# Port budgets of the tile, from the top's floorplan and its spine registers
+[[timing.port]]
+name = "der_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "ctl_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "mfd_*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "drn_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "drn_*"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "ring_*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "tile_id*"
+modes = ["func", "shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_in[1]"
+modes = ["func"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[1]"
+modes = ["func"]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "scan_out[0]"
+modes = ["func"]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -22,9 +90,9 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset pin is synchronized on both edges at its own level; only the ring output gate sees the raw ring_rst_n"
+reason = "rst_n is synchronized on both edges at this level, and only the port gates see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"
 
 # The spine's SRAMs stand in the testbench's surrounding RTL
 [[macro]]

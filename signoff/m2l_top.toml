@@ -26,7 +26,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 name = "m2l_tile"
 lef = "build/m2l_tile/views/m2l_tile.lef"
 gds = "build/m2l_tile/6_final.gds"
-lib = { slow = "build/m2l_tile/views/m2l_tile_ss.lib", fast = "build/m2l_tile/views/m2l_tile_ff.lib" }
+lib = { slow = "build/m2l_tile/views/m2l_tile_ss.lib", fast = "build/m2l_tile/views/m2l_tile_ff.lib", typical = "build/m2l_tile/views/m2l_tile_tt.lib" }
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -36,6 +36,6 @@ reason = "the flow swaps every flop for a scan flop and stitches the chains afte
 
 [[crossing]]
 scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
+from = ["rst_n"]
 modes = ["func"]
-reason = "each reset pin is synchronized on both edges at its own level; the port gates of mom_tready, rec_ready, loc_tvalid and ring_out_valid see the raw pin"
+reason = "rst_n is synchronized on both edges at this level, and only the port gates of mom_tready, rec_ready and loc_tvalid see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"

@@ -3,3 +3,5 @@ m2l_tile-place-01,m2l_tile,place,1.8,0.0,-0.5,0,not routed,4277.8,31224,8fff766
 m2l_top-place-01,m2l_top,place,-352.7,-265166.1,not run,not run,not routed,not run,not run,09fc66f
 m2l_tile-place-02,m2l_tile,place,4.4,0.0,-0.5,0,not routed,4267.3,31131,6b37910
 m2l_top-place-02,m2l_top,place,1.3,0.0,-10.2,757 after 3 iterations,not routed,not run,not run,6b37910
+m2l_tile-place-03,m2l_tile,place,4.4,0.0,-0.5,0,not routed,4267.3,31131,6596355
+m2l_top-place-03,m2l_top,place,0.7,0.0,-10.2,606 after 5 iterations,not routed,7049.6,48588,6596355

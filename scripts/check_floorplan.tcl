@@ -313,8 +313,9 @@ if {$level eq "m2l_tile"} {
     }
   }
 
-  # Keep-outs: no logic cell within the halo of a macro or in a channel. Row end caps may
-  # touch a halo corner where a row stops beside a channel.
+  # Keep-outs: no logic cell within the halo of an SRAM, and none beside a tile in its row,
+  # which is a channel or the die's margin. Cells may abut a tile's spine edge, where its pins
+  # are. Tap cells are left out, since a row may end at a halo corner.
   set halo [expr {round($::env(FLOORPLAN_SRAM_HALO) * $dbu)}]
   set intruders 0
   foreach inst [$block getInsts] {
@@ -324,16 +325,18 @@ if {$level eq "m2l_tile"} {
     set cell [$inst getBBox]
     foreach macro [concat $srams $tiles] {
       set box [$macro getBBox]
-      if {[$cell xMin] < [$box xMax] + $halo && [$cell xMax] > [$box xMin] - $halo
-          && [$cell yMin] < [$box yMax] + $halo && [$cell yMax] > [$box yMin] - $halo} {
+      set margin [expr {$macro in $srams ? $halo : 0}]
+      set side [expr {$macro in $srams ? 0 : $halo}]
+      if {[$cell xMin] < [$box xMax] + $margin + $side && [$cell xMax] > [$box xMin] - $margin - $side
+          && [$cell yMin] < [$box yMax] + $margin && [$cell yMax] > [$box yMin] - $margin} {
         incr intruders
         if {$intruders <= 10} {
-          lappend failures "[$inst getName] lies within the halo of [$macro getName]"
+          lappend failures "[$inst getName] lies in the keep-out of [$macro getName]"
         }
       }
     }
   }
-  within "cells in macro halos" $intruders 0 0
+  within "cells in keep-outs" $intruders 0 0
 
   # Inputs on the west edge, outputs on the east edge
   set layer $::env(FLOORPLAN_PIN_LAYER)

@@ -143,7 +143,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - A reset asserted asynchronously into registers with a synchronous reset can
        reach some flops of a configuration word and not others.
      - Both edges of each reset are synchronized at every level. The raw reset acts
-       asynchronously only at the port AND gates.
+       only at the port AND gates. ``ring_rst_n`` is also timed to ``ring_clk`` as a
+       ring input, so its assertion meets setup at the synchronizer.
      - ``reset_ring`` run. Sign-off crossings check of the reset scheme (not run yet)
    * - R17
      - serious

@@ -1160,6 +1160,11 @@ moment feed about 50, so the top uses about 150 of the 260. The lanes, about
 1,450 µm², would fill the band's 1,667 µm² to 87%. In the spine-side half, 2,500 µm²,
 they sit at 58%.
 
+The flow sizes the core from the scan netlist instead (4,353 µm² of cells with every
+flop an SDFHx1), which gives a die of 126.144 x 62.640 µm. The band is then 20.9 µm high
+and holds 326 M6 tracks, of which the top needs the same 150. The placed tile has 56.7%
+utilization under the band against 57.4% overall (m2l_tile-place-03).
+
 The long edge facing the spine carries about 234 pins (broadcast 100, feed 50, drain
 71, ``tile_id`` 3, clocks and resets 4, scan 6) against about 2,080 M5 tracks at the
 48 nm pitch.
@@ -1173,7 +1178,8 @@ needs 46 µm, which sets the spine height. The nine macros take about 100 µm of
 spine's length before halos. Four tiles of 100 µm and three channels of at most 12 µm
 take at most 436 µm, and two tile rows and the spine take 146 µm, so with the edge
 margins the top is about 450 x 160 µm. The west edge carries about 157 pins and the
-east edge about 93.
+east edge about 93. With the flow's tile of 126.144 x 62.640 µm, channels of 4.32 µm
+and a spine of 48.6 µm, the die is 521.856 x 179.280 µm (m2l_top-place-03).
 
 SRAM timing
 -----------

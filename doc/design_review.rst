@@ -133,7 +133,7 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - Top hold at FF after the clock tree (not run yet)
    * - R15
      - minor
-     - The locked cell settings, 52,000 and 34,000, are twice the estimates, so a
+     - The specification's cell settings, 52,000 and 34,000, are twice the estimates, so a
        synthesis 1.5 times as large still passes the size check.
      - No change. Synthesis settings alone move the count by half. The size target is
        the placed count against 225,000.

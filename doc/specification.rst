@@ -1124,7 +1124,7 @@ settings. The counts of the flow's own synthesis go in the first-synthesis recor
      -
      - Eight tiles and the top logic, plus nine SRAMs (estimate)
 
-The locked cell settings, 52,000 for the tile and 34,000 for the top, are ceilings at
+The specification's cell settings, 52,000 for the tile and 34,000 for the top, are ceilings at
 twice each estimate, because synthesis settings alone move the count by half. The size
 target is the placed count against 225,000. Note that the quick count of the derivative
 unit alone is above the top's setting of 34,000, so the top's count must be read from

@@ -23,7 +23,7 @@ about 9%). ``LANES`` is nevertheless kept at 4, for these reasons:
   (2,811 against 1,400) do not shrink with fewer lanes. Three lanes save one lane and add the
   partial registers of the two split locals.
 - Three lanes give windows of 134 cycles. The specification's throughput target of one
-  interaction every 100 cycles a tile, and the locked goal on ``bench_interaction_cycles`` of
+  interaction every 100 cycles a tile, and the specification's goal on ``bench_interaction_cycles`` of
   at most 100, would then both be missed by 34%.
 - Three lanes leave the fourth derivative copy without a lane, so the spine would hold eight
   SRAMs instead of the nine that the requirements describe.
@@ -33,7 +33,7 @@ top's own logic, of which the derivative unit takes 43,952 (recurrence 33,807, s
 six register files' pin registers the rest). The recurrence and seed exceed their 11,000-cell
 estimate because every element needs three 24 x 19 term products, three small-integer
 products and a 46 x 24 scale product in its 10-cycle loop, each split over two stages for
-1 GHz. With 53,096 cells of logic the top's first synthesis was above 1.5 times its locked planned
+1 GHz. With 53,096 cells of logic the top's first synthesis was above 1.5 times its planned
 size of 34,000 cells. After the recurrence and seed changes the top synthesizes to 47,115
 cells (m2l_top-synth-02), below that bound.
 

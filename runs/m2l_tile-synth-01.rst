@@ -2,7 +2,7 @@ m2l_tile first synthesis
 ========================
 
 The first synthesis of the tile RTL (LANES = 4) gives 32,164 cells and 4,098 um2 of cell area
-before the scan swap, against 26,000 cells in the architecture's budget. Every unit module keeps
+before the scan swap, against the estimate of 26,000 cells. Every unit module keeps
 its hierarchy, so that the counts below are per unit and the floorplan can address the units by
 name. ABC maps for delay at SS with an 800 ps target, without the stock adder map, and with the
 booth pass on the multipliers.

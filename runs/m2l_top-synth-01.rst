@@ -2,7 +2,7 @@ m2l_top first synthesis
 =======================
 
 The first synthesis of the top gives 57,611 standard cells around the eight tiles and nine
-SRAMs, against 17,000 in the architecture's budget and the locked ceiling of 34,000. The
+SRAMs, against the estimate of 17,000 and the ceiling of 34,000 in the specification's limits. The
 recurrence alone takes 33,807 cells. The tiles are black boxes read from the tile's own
 placed database (``make tile-views``), and each SRAM wrapper and unit keeps its hierarchy.
 

@@ -20,5 +20,5 @@ reset synchronizers and top glue         342
 total                                    47,115      57,611
 =======================================  ==========  ===================
 
-The total is now below 1.5 times the locked planned size of the top (51,000 cells), but
+The total is now below 1.5 times the top's planned size in the specification's limits (51,000 cells), but
 2.8 times the 17,000 of the estimate. The top has 7,691 flops.

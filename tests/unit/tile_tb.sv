@@ -387,7 +387,7 @@ module tile_tb;
     check(rdata == 8'h00, $sformatf("%s: write returned data %02h", name, rdata));
   endtask
 
-  // Reset helpers
+  // Reset tasks
   task automatic clear_expectations();
     window_count = 0;
     drained_words = 0;

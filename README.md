@@ -86,7 +86,7 @@ IR drop with each tile's load at the top); the top's global-route overflow in th
 beside the register files `u_work_odd` and `u_copy2`; the engine's 297,636 placed cells
 against about 225,000.
 
-The locked limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
+The specification's limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
 `set_max_delay` may exceed 1 ns. The reset pin is therefore timed as a `ring_clk` input,
 as the ring master drives it, and not as an asynchronous pin under a delay bound.
 

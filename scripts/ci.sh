@@ -24,26 +24,33 @@ check() {
   fi
 }
 
-# Function: model, cases, bench and mutants at both levels, 8 jobs
+# Function: model and cases, then bench and mutants at both levels side by side, 5 jobs each
 function_lane() {
   check model python3 model/check_float.py
   check model_fault bash -c '! python3 model/check_float.py --fault'
   check cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
-  check function_top signoff run signoff/m2l_top.toml --only lock,design,bench,mutants -j 8 \
-    --out build/ci/signoff_top_function
-  check function_tile signoff run signoff/m2l_tile.toml --only lock,design,bench,mutants -j 8 \
-    --out build/ci/signoff_tile_function
+  check function_top signoff run signoff/m2l_top.toml --only lock,design,bench,mutants -j 5 \
+    --out build/ci/signoff_top_function &
+  check function_tile signoff run signoff/m2l_tile.toml --only lock,design,bench,mutants -j 5 \
+    --out build/ci/signoff_tile_function &
+  wait
 }
 
-# Layout: the tile through placement with the flow checks, then the early runs, 4 threads
+# Layout: the tile through placement with the flow checks, 4 threads, then the fault runs and
+# both early runs side by side
+top_lane() {
+  check synth_top make top-synth THREADS=2
+  check early_top signoff run signoff/m2l_top.toml --early build/m2l_top/1_synth.v -j 2 \
+    --out build/ci/signoff_top_early
+}
+
 layout_lane() {
   check flow_tile make ci-flow THREADS=4
-  check flow_faults bash tests/flow_faults.sh
-  check early_tile signoff run signoff/m2l_tile.toml --early build/m2l_tile/5_place.odb -j 4 \
-    --out build/ci/signoff_tile_early
-  check synth_top make top-synth THREADS=4
-  check early_top signoff run signoff/m2l_top.toml --early build/m2l_top/1_synth.v -j 4 \
-    --out build/ci/signoff_top_early
+  check flow_faults bash tests/flow_faults.sh &
+  check early_tile signoff run signoff/m2l_tile.toml --early build/m2l_tile/5_place.odb -j 2 \
+    --out build/ci/signoff_tile_early &
+  top_lane &
+  wait
 }
 
 function_lane &

@@ -88,8 +88,9 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        feed, 347 wires against 260 tracks.
      - The drains run along the spine to buffers at the tile columns. The band carries
        the broadcast and the feed, about 150 tracks.
-     - Global route of the placed top (m2l_top-place-02): no overflow over the tile
-       bands. The spine overflows beside a pair of register files, which is open.
+     - Global route of the placed top: no overflow over the tile bands in
+       m2l_top-place-02, and none anywhere once the spine was raised to 58.32 µm
+       (m2l_top-place-04)
    * - R9
      - serious
      - The lanes, about 1,450 µm², placed in the band (1,667 µm²) would sit at 87%
@@ -110,7 +111,7 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        cannot hold it upright.
      - The spine is at least 46 µm high.
      - ``scripts/check_floorplan.tcl`` on the placed top, which holds the spine to at
-       least 46 µm (48.6 µm in m2l_top-place-03)
+       least 46 µm (58.3 µm in m2l_top-place-04)
    * - R12
      - minor
      - A register behind a clock gate that is off during reset gets no edge, so its

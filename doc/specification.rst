@@ -1174,12 +1174,19 @@ Top outline
 
 ``fakeram_256x64`` is 16.72 x 42.0 µm with its pins on one 42 µm edge, and
 ``fakeregfile_128x64`` is 8.36 x 33.6 µm. Upright with a 2 µm halo, the tallest macro
-needs 46 µm, which sets the spine height. The nine macros take about 100 µm of the
+needs 46 µm, which sets the least spine height. The nine macros take about 100 µm of the
 spine's length before halos. Four tiles of 100 µm and three channels of at most 12 µm
 take at most 436 µm, and two tile rows and the spine take 146 µm, so with the edge
 margins the top is about 450 x 160 µm. The west edge carries about 157 pins and the
-east edge about 93. With the flow's tile of 126.144 x 62.640 µm, channels of 4.32 µm
-and a spine of 48.6 µm, the die is 521.856 x 179.280 µm (m2l_top-place-03).
+east edge about 93.
+
+The spine is built 58.32 µm high, not 46 µm. A register file obstructs M1 to M4 over
+its 33.6 µm, so every horizontal wire that passes one runs on M6 or in the strips above
+and below it, and the wires from the recurrence to the east copies, the broadcast's east
+columns and the drain merge all pass the register files at the spine's centre. With a
+48.6 µm spine, 606 global-route overflows remained beside them (m2l_top-place-03); at
+58.32 µm there are none (m2l_top-place-04). With the flow's tile of 126.144 x 62.640 µm
+and channels of 4.32 µm, the die is 521.856 x 187.920 µm.
 
 SRAM timing
 -----------

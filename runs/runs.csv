@@ -5,3 +5,4 @@ m2l_tile-place-02,m2l_tile,place,4.4,0.0,-0.5,0,not routed,4267.3,31131,6b37910
 m2l_top-place-02,m2l_top,place,1.3,0.0,-10.2,757 after 3 iterations,not routed,not run,not run,6b37910
 m2l_tile-place-03,m2l_tile,place,4.4,0.0,-0.5,0,not routed,4267.3,31131,6596355
 m2l_top-place-03,m2l_top,place,0.7,0.0,-10.2,606 after 5 iterations,not routed,7049.6,48588,6596355
+m2l_top-place-04,m2l_top,place,0.5,0.0,-10.2,0 after 5 iterations,not routed,6953.7,47476,f9105e6

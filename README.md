@@ -22,18 +22,19 @@ timing figure below is an estimate.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +4.4 ps, TNS 0, at placement | m2l_tile-place-03, 6596355 |
-| `clk` setup at SS, top | WNS ≥ 0 | +0.7 ps, TNS 0, at placement | m2l_top-place-03, 6596355 |
-| Hold at FF | ≥ 0 | not repaired yet: -0.5 ps tile, -10.2 ps top, ideal clocks | m2l_tile-place-03, m2l_top-place-03 |
-| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at placement in the functional mode; no clock tree yet | m2l_top-place-03 |
+| `clk` setup at SS, top | WNS ≥ 0 | +0.5 ps, TNS 0, at placement | m2l_top-place-04, f9105e6 |
+| Hold at FF | ≥ 0 | not repaired yet: -0.5 ps tile, -10.2 ps top, ideal clocks | m2l_tile-place-03, m2l_top-place-04 |
+| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at placement in the functional mode; no clock tree yet | m2l_top-place-04 |
 | Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | `make ci`, 6596355 |
 | Cells, tile | about 26,000 | 31,131 placed | m2l_tile-place-03 |
-| Cells, top's own logic | about 17,000 | 48,588 placed | m2l_top-place-03 |
-| Cells, engine | about 225,000 | 297,636 placed (32% over) | both placements |
+| Cells, top's own logic | about 17,000 | 47,476 placed | m2l_top-place-04 |
+| Cells, engine | about 225,000 | 296,524 placed (32% over) | m2l_tile-place-03, m2l_top-place-04 |
 | Tile outline | 2:1 at 58% | 126.1 x 62.6 µm, 56.9% (57.4% with taps) | m2l_tile-place-03 |
+| Top outline | two rows of four tiles about a spine | 521.9 x 187.9 µm, spine 58.3 µm | m2l_top-place-04 |
 | Tile M6 band for the top | one third of the tracks | 0.333 of the tile height | m2l_tile-place-03 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-place-03 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-place-04 |
 | Static IR drop | 3% a rail (1% tile, 2% top) | not run | |
-| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.0%, RVT 66.2%; top SLVT 0.1%, RVT 77.9% | m2l_tile-place-03, m2l_top-place-03 |
+| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.0%, RVT 66.2%; top SLVT 0.1%, RVT 79.7% | m2l_tile-place-03, m2l_top-place-04 |
 | Scan | full scan, 100 MHz shift | every flop an SDFHx1 on `scan_en`; chains not stitched yet | flow checks, 6596355 |
 
 ## What is needed
@@ -82,9 +83,8 @@ levels with its checks.
 
 Open, each with its figure in `signoff/pending`: everything after placement (hold
 repair, scan stitching, clock trees, routing, GDS and every sign-off check on layout,
-IR drop with each tile's load at the top); the top's global-route overflow in the spine
-beside the register files `u_work_odd` and `u_copy2`; the engine's 297,636 placed cells
-against about 225,000.
+IR drop with each tile's load at the top); the engine's 296,524 placed cells against
+about 225,000. Both levels route globally without overflow at placement.
 
 The specification's limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
 `set_max_delay` may exceed 1 ns. The reset pin is therefore timed as a `ring_clk` input,

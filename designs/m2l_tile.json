@@ -81,7 +81,8 @@
    "+test=bound",
    "+test=table_swap +seed=5",
    "+test=holdoff +seed=4",
-   "+test=ring"
+   "+test=ring",
+   "+test=paced +seed=6"
   ],
   "instance": "dut.u_tile_n0"
  },

@@ -230,6 +230,38 @@ def table_swap():
     return case
 
 
+def seed_interval(offset):
+    s = sum(c * c for c in offset)
+    p = max(s.bit_length() - 1, 0)
+    return ((p % 2) << 6) | (((s << 6) >> p) & 63)
+
+
+def seed_table():
+    case = Case("seed_table", 7)
+
+    # Find one offset in every interval of the seed table, 2 <= r < 8
+    offsets = {}
+    while len(offsets) < 128:
+        offset = case.random_offset(2.0, 8.0)
+        offsets.setdefault(seed_interval(offset), offset)
+
+    # Add offsets with r^2 below 4 LSB, which leave s unnormalized, and an exact power of two
+    close = [(0, 0, 0), (1, 0, 0), (0, -1, 1), (-1, -1, -1), (0, 0, -16384)]
+    entries = case.rng.sample(range(model.TABLE_ENTRIES), 128 + len(close))
+    for index, offset in zip(entries, [offsets[i] for i in range(128)] + close):
+        case.table(index, offset)
+    case.frame(case.boxes())
+    case.swap()
+
+    # Use every entry once, in lists of 1 to 16 interactions
+    order = case.rng.sample(entries, len(entries))
+    while order:
+        length = min(case.rng.randint(1, 16), len(order))
+        for n in range(length):
+            case.interaction(order.pop(), case.slots(0.1), n == length - 1)
+    return case
+
+
 def write_derivatives(case):
     offsets = case.offsets[:16]
     lines = [f"{d & 0xFFFFFF:06x}" for offset in offsets for d in model.offset_derivatives(offset)]
@@ -243,7 +275,7 @@ def write_derivatives(case):
 def main():
     start = time.time()
     print(f"writing cases to {CASES}")
-    for build in (workload, random_case, none_slots, single, bound, table_swap):
+    for build in (workload, random_case, none_slots, single, bound, table_swap, seed_table):
         begin = time.time()
         case = build()
         case.write()

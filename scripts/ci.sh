@@ -24,14 +24,14 @@ check() {
   fi
 }
 
-# Function: model and cases, then bench and mutants at both levels side by side, 5 jobs each
+# Function: model and cases, then bench, mutants and coverage at both levels side by side, 5 jobs each
 function_lane() {
   check model python3 model/check_float.py
   check model_fault bash -c '! python3 model/check_float.py --fault'
   check cases bash -c 'python3 model/gen_cases.py && git diff --exit-code --stat -- tests/cases'
-  check function_top signoff run signoff/m2l_top.toml --only lock,design,bench,mutants -j 5 \
+  check function_top signoff run signoff/m2l_top.toml --only lock,design,bench,mutants,coverage -j 5 \
     --out build/ci/signoff_top_function &
-  check function_tile signoff run signoff/m2l_tile.toml --only lock,design,bench,mutants -j 5 \
+  check function_tile signoff run signoff/m2l_tile.toml --only lock,design,bench,mutants,coverage -j 5 \
     --out build/ci/signoff_tile_function &
   wait
 }

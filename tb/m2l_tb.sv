@@ -287,14 +287,21 @@ module m2l_tb;
   int rec_next = 0;
   int rec_pause_at = -1;
   int rec_gap_percent = 0;
+  int rec_pitch_low = 0;
+  int rec_pitch_high = 0;
+  int rec_wait = 0;
 
   always @(posedge clk) begin : record_source
-    if (rst_n && rec_valid && rec_ready) rec_next = rec_next + 1;
+    if (rst_n && rec_valid && rec_ready) begin
+      rec_next = rec_next + 1;
+      if (rec_pitch_high > 0 && rec_data[63:62] == 2'b01) rec_wait = random_range(rec_pitch_low, rec_pitch_high);
+    end
+    if (rec_wait > 0) rec_wait--;
     if (!rec_active) begin
       rec_valid <= 1'b0;
     end else if (rec_valid && !rec_ready) begin
       rec_valid <= 1'b1;
-    end else if (rec_next < num_records && rec_next != rec_pause_at && !chance(rec_gap_percent)) begin
+    end else if (rec_next < num_records && rec_next != rec_pause_at && rec_wait == 0 && !chance(rec_gap_percent)) begin
       rec_valid <= 1'b1;
       rec_data <= records[rec_next][63:0];
     end else begin
@@ -914,6 +921,20 @@ module m2l_tb;
              real'(done_cycle - release_cycle) / real'(num_interactions));
   endtask
 
+  // Starve the link with one interaction every 100 to 150 cycles
+  // The engine is then idle between windows, and an interaction can leave the record queue in
+  // the cycle in which an earlier one starts its window. The case also reaches every interval
+  // of the seed table and offsets too close to normalize.
+  task automatic run_paced();
+    load_case("seed_table");
+    rec_pitch_low = 100;
+    rec_pitch_high = 150;
+    $display("one interaction every %0d to %0d cycles", rec_pitch_low, rec_pitch_high);
+    release_ring();
+    start_with_release();
+    wait_case_done();
+  endtask
+
   task automatic run_holdoff();
     load_case("random");
     loc_policy = READY_HOLDOFF;
@@ -1446,6 +1467,7 @@ module m2l_tb;
     else if (test == "table_swap") run_plain("table_swap", 1'b1);
     else if (test == "bound") run_bound();
     else if (test == "holdoff") run_holdoff();
+    else if (test == "paced") run_paced();
     else if (test == "reset_compute") run_reset_compute();
     else if (test == "reset_ring") run_reset_ring();
     else if (test == "ring") run_ring();

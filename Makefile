@@ -46,12 +46,20 @@ clean-top:
 	rm -rf build/m2l_top
 
 # Stage targets of one level
-.PHONY: synth floorplan scan_swap pdn place views report image checks
+.PHONY: synth floorplan scan_swap pdn place stitch cts repair global_route route final gds spef views report image checks
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan_swap: $(BUILD_DIR)/3_scan_swap.odb
 pdn: $(BUILD_DIR)/4_pdn.odb
 place: $(BUILD_DIR)/5_place.odb
+stitch: $(BUILD_DIR)/6_scan_stitch.odb
+cts: $(BUILD_DIR)/7_cts.odb
+repair: $(BUILD_DIR)/8_repair.odb
+global_route: $(BUILD_DIR)/9_global_route.odb
+route: $(BUILD_DIR)/10_route.odb
+final: $(BUILD_DIR)/11_final.odb
+gds: $(BUILD_DIR)/11_final.gds
+spef: $(BUILD_DIR)/11_final.spef
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_tt.lib
 report: $(BUILD_DIR)/reports/5_place_timing.rpt
 image: runs/$(LEVEL)_place.png
@@ -97,7 +105,7 @@ $(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.hash
 
 # Floorplan
 $(BUILD_DIR)/2_floorplan.hash: $(BUILD_DIR)/1_synth.v FORCE
-	@$(call stamp,FLOORPLAN,flow/2_floorplan.tcl $(SESSION_FILES) $(FLOW_SDC) $(TRACKS_TCL) $(LAYER_RC_TCL))
+	@$(call stamp,FLOORPLAN,flow/2_floorplan.tcl flow/2_floorplan_$(LEVEL).tcl $(SESSION_FILES) $(FLOW_SDC) $(TRACKS_TCL) $(LAYER_RC_TCL))
 
 $(BUILD_DIR)/2_floorplan.odb: $(BUILD_DIR)/2_floorplan.hash
 	$(call run_stage,2_floorplan,$(call openroad,flow/2_floorplan.tcl))
@@ -111,7 +119,7 @@ $(BUILD_DIR)/3_scan_swap.odb: $(BUILD_DIR)/3_scan_swap.hash
 
 # Power grid
 $(BUILD_DIR)/4_pdn.hash: $(BUILD_DIR)/3_scan_swap.odb FORCE
-	@$(call stamp,PDN,flow/4_pdn.tcl $(SESSION_FILES))
+	@$(call stamp,PDN,flow/4_pdn.tcl flow/4_pdn_$(LEVEL).tcl $(SESSION_FILES))
 
 $(BUILD_DIR)/4_pdn.odb: $(BUILD_DIR)/4_pdn.hash
 	$(call run_stage,4_pdn,$(call openroad,flow/4_pdn.tcl))
@@ -123,6 +131,56 @@ $(BUILD_DIR)/5_place.hash: $(BUILD_DIR)/4_pdn.odb FORCE
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.hash
 	$(call run_stage,5_place,$(call openroad,flow/5_place.tcl))
 
+# Scan chains, stitched by location
+$(BUILD_DIR)/6_scan_stitch.hash: $(BUILD_DIR)/5_place.odb $(LEVEL_CHAINS) FORCE
+	@$(call stamp,SCAN,flow/6_scan_stitch.tcl flow/6_scan_stitch_$(LEVEL).tcl $(SESSION_FILES))
+
+$(BUILD_DIR)/6_scan_stitch.odb: $(BUILD_DIR)/6_scan_stitch.hash
+	$(call run_stage,6_scan_stitch,$(call openroad,flow/6_scan_stitch.tcl))
+
+# Clock trees
+$(BUILD_DIR)/7_cts.hash: $(BUILD_DIR)/6_scan_stitch.odb FORCE
+	@$(call stamp,CTS,flow/7_cts.tcl flow/7_cts_$(LEVEL).tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL) $(CTS_INPUTS))
+
+$(BUILD_DIR)/7_cts.odb: $(BUILD_DIR)/7_cts.hash
+	$(call run_stage,7_cts,$(call openroad,flow/7_cts.tcl))
+
+# Timing repair with the trees
+$(BUILD_DIR)/8_repair.hash: $(BUILD_DIR)/7_cts.odb FORCE
+	@$(call stamp,REPAIR,flow/8_repair.tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL))
+
+$(BUILD_DIR)/8_repair.odb: $(BUILD_DIR)/8_repair.hash
+	$(call run_stage,8_repair,$(call openroad,flow/8_repair.tcl))
+
+# Global routing
+$(BUILD_DIR)/9_global_route.hash: $(BUILD_DIR)/8_repair.odb FORCE
+	@$(call stamp,ROUTE,flow/9_global_route.tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL))
+
+$(BUILD_DIR)/9_global_route.odb: $(BUILD_DIR)/9_global_route.hash
+	$(call run_stage,9_global_route,$(call openroad,flow/9_global_route.tcl))
+
+# Detailed routing
+$(BUILD_DIR)/10_route.hash: $(BUILD_DIR)/9_global_route.odb FORCE
+	@$(call stamp,ROUTE,flow/10_route.tcl $(SESSION_FILES))
+
+$(BUILD_DIR)/10_route.odb: $(BUILD_DIR)/10_route.hash
+	$(call run_stage,10_route,$(call openroad,flow/10_route.tcl))
+
+# Fill
+$(BUILD_DIR)/11_final.hash: $(BUILD_DIR)/10_route.odb FORCE
+	@$(call stamp,FILL,flow/11_final.tcl $(SESSION_FILES))
+
+$(BUILD_DIR)/11_final.odb: $(BUILD_DIR)/11_final.hash
+	$(call run_stage,11_final,$(call openroad,flow/11_final.tcl))
+
+# GDS, with each cell's layout merged in
+$(BUILD_DIR)/11_final.gds: $(BUILD_DIR)/11_final.odb flow/write_gds.sh $(LEVEL_GDS)
+	$(call run_stage,11_final_gds,GDS_FILES="$(CELL_GDS) $(LEVEL_GDS)" bash flow/write_gds.sh)
+
+# Extracted parasitics for hand-off
+$(BUILD_DIR)/11_final.spef: $(BUILD_DIR)/11_final.odb flow/write_spef.tcl
+	$(call run_stage,11_final_spef,$(call openroad,flow/write_spef.tcl))
+
 # Timing reports at both corners
 $(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl
 	$(call run_stage,5_place_report,$(call openroad,flow/report_timing.tcl))
@@ -133,7 +191,7 @@ runs/$(LEVEL)_place.png: $(BUILD_DIR)/5_place.odb flow/save_image.tcl
 	magick $(BUILD_DIR)/5_place_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
 
 # Abstract and timing views, one corner a session
-$(BUILD_DIR)/views.hash: $(BUILD_DIR)/5_place.odb FORCE
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/$(VIEWS_STAGE).odb $(if $(filter 11_final,$(VIEWS_STAGE)),$(BUILD_DIR)/11_final.spef) FORCE
 	@$(call stamp,VIEWS,flow/write_views.tcl $(SESSION_FILES) $(VIEWS_SDC))
 
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views.hash
@@ -165,3 +223,47 @@ check_scan: $(BUILD_DIR)/3_scan_swap.odb
 .PHONY: session
 session:
 	$(call openroad,$(SCRIPT))
+
+# Hand-off views of one level: GDS, LEF, Liberty, netlist, SPEF and SDC
+.PHONY: handoff
+HANDOFF_DIR := build/handoff/$(LEVEL)
+handoff: $(BUILD_DIR)/11_final.gds $(BUILD_DIR)/11_final.spef views
+	@mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD_DIR)/11_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/11_final.v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD_DIR)/11_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/
+	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
+	@echo "[$(LEVEL)] hand-off views in $(HANDOFF_DIR)"
+
+# The project's own checks on a level's final layout, each kept going past a failure
+.PHONY: own-checks
+OWN_DIR := build/own_checks/$(LEVEL)
+own_check = mkdir -p $(OWN_DIR); if $(2) > $(OWN_DIR)/$(1).log 2>&1; then echo PASS > $(OWN_DIR)/$(1).verdict; \
+  else echo FAIL > $(OWN_DIR)/$(1).verdict; tail -n 5 $(OWN_DIR)/$(1).log; fi; \
+  echo "[$(LEVEL)] $(1): $$(cat $(OWN_DIR)/$(1).verdict)"
+own-checks: $(BUILD_DIR)/11_final.odb
+	@rm -f $(OWN_DIR)/*.verdict
+	@$(call own_check,floorplan,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_floorplan.tcl))
+	@$(call own_check,macros,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_macros.tcl))
+	@$(call own_check,vt_mix,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_vt.tcl))
+	@$(call own_check,clock_tree_ss,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,clock_tree_ff,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL))
+	@$(call own_check,scan_flush,bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(BUILD_DIR)/scan_chains.tsv)
+	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_band.tcl)),true)
+	@failed=$$(grep -l FAIL $(OWN_DIR)/*.verdict | wc -l); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
+
+# Every level from a clean checkout to GDS, then the sign-off runs and the own checks
+.PHONY: signoff
+SIGNOFF_JOBS ?= 8
+signoff:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile handoff
+	$(MAKE) --no-print-directory LEVEL=m2l_top handoff
+	status=0; \
+	signoff run signoff/m2l_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/m2l_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_tile own-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top own-checks || status=1; \
+	bash scripts/flat_sta.sh || status=1; \
+	exit $$status

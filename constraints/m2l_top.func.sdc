@@ -71,7 +71,9 @@ set_output_delay {*}$ring_edge -max 400 [get_ports {scan_out[8]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[8]}]
 
 # Resets
-set_input_delay {*}$clk_edge 0 [get_ports rst_n]
+# The raw rst_n counts from the clock's edge at the pin, not from the registers' mean arrival,
+# because its paths are bounded with the tree's latency left out (see below).
+set_input_delay -clock clk 0 [get_ports rst_n]
 # The ring master drives ring_rst_n from its ring_clk domain like the ring inputs, so the pin
 # is timed to ring_clk with their budget. Its synchronizer still releases the nodes on an edge.
 set_input_delay {*}$ring_edge -max 4000 [get_ports ring_rst_n]

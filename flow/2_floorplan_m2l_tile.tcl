@@ -48,7 +48,8 @@ proc place_ports {names layer edge start pitch} {
       west  { set location [list 0 $coordinate] }
       east  { set location [list $::width $coordinate] }
     }
-    place_pin -pin_name $name -layer $layer -location $location -pin_size {0.024 0.288} -force_to_die_boundary
+    set size [expr {$edge eq "south" ? {0.024 0.288} : {0.288 0.024}}]
+    place_pin -pin_name $name -layer $layer -location $location -pin_size $size -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
 }

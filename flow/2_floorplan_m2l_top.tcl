@@ -142,7 +142,7 @@ proc place_edge_ports {names layer edge center pitch} {
     }
     set x [expr {$edge eq "west" ? 0 : $::width}]
     place_pin -pin_name $name -layer $layer -location [list $x [expr {$best / double($dbu)}]] \
-      -pin_size {0.024 0.288} -force_to_die_boundary
+      -pin_size {0.288 0.024} -force_to_die_boundary
     set position [expr {$position + $pitch}]
   }
 }

@@ -4,11 +4,23 @@ source flow/load.tcl
 
 # Load one corner only, so that the view gets that corner's clock-to-output
 set corner $::env(VIEW_CORNER)
-load_design $build/5_place.odb [list $corner]
+load_design $build/$::env(VIEWS_STAGE).odb [list $corner]
+
+# Time the routed level with its tree and extracted wires. Views of the placed level, which
+# only CI's early top run reads, have ideal clocks and estimated wires.
+set spef $build/$::env(VIEWS_STAGE).spef
+set routed [file exists $spef]
+set ::clock_tree_built $routed
 foreach sdc $::env(VIEWS_SDC) {
   read_constraints $sdc
 }
-estimate_parasitics -placement
+if {$routed} {
+  set_propagated_clock [all_clocks]
+  read_spef $spef
+} else {
+  puts "views: WARNING no $spef, so ideal clocks and placement parasitics"
+  estimate_parasitics -placement
+}
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$tech getDbUnitsPerMicron]
@@ -17,6 +29,12 @@ file mkdir $build/views
 # Write the timing model
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 puts "views: $build/views/${level}_$corner.lib"
+# Record the clock's mean arrival at the registers, which the top drives each tile ahead by
+set insertion [mean_clock_arrival clk]
+set file [open $build/views/clock_insertion_$corner.txt w]
+puts $file $insertion
+close $file
+puts [format "views: clk insertion delay at %s %.1f ps" $corner $insertion]
 if {$corner ne "ss"} {
   exit
 }

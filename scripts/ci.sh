@@ -36,14 +36,15 @@ function_lane() {
   wait
 }
 
-# Layout: the tile through placement with the flow checks, 4 threads, then the fault runs and
-# both early runs side by side
+# The top reads views of the placed tile here, because routing the tile takes most of an hour
 top_lane() {
-  check synth_top make top-synth THREADS=2
+  check synth_top make top-synth THREADS=2 VIEWS_STAGE=5_place
   check early_top signoff run signoff/m2l_top.toml --early build/m2l_top/1_synth.v -j 2 \
     --out build/ci/signoff_top_early
 }
 
+# Layout: the tile through placement with the flow checks, 4 threads, then the fault runs and
+# both early runs side by side
 layout_lane() {
   check flow_tile make ci-flow THREADS=4
   check flow_faults bash tests/flow_faults.sh &

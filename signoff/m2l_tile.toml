@@ -3,8 +3,8 @@ design = "designs/m2l_tile.json"
 
 [files]
 synth = "build/m2l_tile/1_synth.v"
-odb = "build/m2l_tile/6_final.odb"
-gds = "build/m2l_tile/6_final.gds"
+odb = "build/m2l_tile/11_final.odb"
+gds = "build/m2l_tile/11_final.gds"
 
 [[mode]]
 name = "func"

@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/m2l_top/1_synth.v"
-odb = "build/m2l_top/6_final.odb"
-gds = "build/m2l_top/6_final.gds"
+odb = "build/m2l_top/11_final.odb"
+gds = "build/m2l_top/11_final.gds"
 
 [[mode]]
 name = "func"
@@ -25,7 +25,7 @@ model = ["rtl/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "m2l_tile"
 lef = "build/m2l_tile/views/m2l_tile.lef"
-gds = "build/m2l_tile/6_final.gds"
+gds = "build/m2l_tile/11_final.gds"
 lib = { slow = "build/m2l_tile/views/m2l_tile_ss.lib", fast = "build/m2l_tile/views/m2l_tile_ff.lib", typical = "build/m2l_tile/views/m2l_tile_tt.lib" }
 
 [[inserted]]

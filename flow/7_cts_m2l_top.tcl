@@ -1,0 +1,317 @@
+# Top trees: a clk trunk along the spine with a tap at each tile column, and ring_clk by
+# the tree builder
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set trunk_buffer [$db findMaster $::env(CTS_TRUNK_BUFFER)]
+set delay_buffer $::env(CTS_DELAY_BUFFER)
+
+# Place a new buffer between two nets
+proc add_buffer {name master x y input output} {
+  set inst [odb::dbInst_create $::block $master $name]
+  $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $output
+  return $inst
+}
+
+# Tile columns and the spine's middle
+set tiles {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(FLOORPLAN_TILE_MASTER)} {
+    dict set tiles [$inst getName] $inst
+  }
+}
+set spine_y [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+set columns {}
+foreach column {0 1 2 3} {
+  set box [[dict get $tiles u_tile_n$column] getBBox]
+  lappend columns [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+}
+puts "cts: tile columns at x = $columns um, spine middle at y = $spine_y um"
+
+# Take every clk load off the port's net: the tiles' and SRAMs' clock pins wait for their
+# own drivers, the registers and clock gates go to their column's spine net
+set clk_net [[$block findBTerm clk] getNet]
+set tile_pins {}
+set sram_pins {}
+set sinks {}
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  set master [$inst getMaster]
+  if {[$master getName] eq $::env(FLOORPLAN_TILE_MASTER)} {
+    lappend tile_pins $iterm
+  } elseif {[$master isBlock]} {
+    lappend sram_pins $iterm
+  } else {
+    lappend sinks $iterm
+  }
+  $iterm disconnect
+}
+puts "cts: clk reaches [llength $sinks] registers and gates, [llength $tile_pins] tiles and [llength $sram_pins] SRAMs"
+
+# Repeat the port's clock to the middle of the die along the spine
+set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set x [expr {[$pin_box xMax] / double($dbu) + 2.0}]
+set centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
+set step $::env(CTS_TRUNK_STEP)
+set input $clk_net
+set index 0
+while {$x < $centre - $step / 2} {
+  set output [odb::dbNet_create $block clk_trunk_in$index]
+  add_buffer clk_trunk_in$index $trunk_buffer $x $spine_y $input $output
+  set input $output
+  set x [expr {$x + $step}]
+  incr index
+}
+set root_net [odb::dbNet_create $block clk_trunk_root]
+add_buffer clk_trunk_root $trunk_buffer $centre $spine_y $input $root_net
+
+# Split the trunk west and east, to a node between each pair of columns, then to the taps
+set taps {}
+foreach {side first second} {west 0 1 east 2 3} {
+  set node_x [expr {([lindex $columns $first] + [lindex $columns $second]) / 2.0}]
+  set half [odb::dbNet_create $block clk_trunk_${side}_half]
+  add_buffer clk_trunk_${side}_half $trunk_buffer [expr {($centre + $node_x) / 2}] $spine_y $root_net $half
+  set node [odb::dbNet_create $block clk_trunk_$side]
+  add_buffer clk_trunk_$side $trunk_buffer $node_x $spine_y $half $node
+  foreach column [list $first $second] {
+    set tap [odb::dbNet_create $block clk_tap$column]
+    add_buffer clk_tap$column $trunk_buffer [lindex $columns $column] $spine_y $node $tap
+    dict set taps $column $tap
+  }
+}
+
+# Drive each tile's clk pin from its column's tap, with a buffer beside the pin
+foreach iterm $tile_pins {
+  set tile [$iterm getInst]
+  set name [$tile getName]
+  set column [string index $name end]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set net [odb::dbNet_create $block clk_$name]
+  $iterm connect $net
+  add_buffer clk_drive_$name $trunk_buffer [expr {$pin_x / double($dbu)}] \
+    [expr {($pin_y / double($dbu) + $spine_y) / 2}] [dict get $taps $column] $net
+}
+
+# Give each column's registers and clock gates a spine net of their own
+set bounds [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] $centre \
+  [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
+set spine_nets {}
+foreach column {0 1 2 3} {
+  set net [odb::dbNet_create $block clk_spine$column]
+  add_buffer clk_spine$column $trunk_buffer [lindex $columns $column] $spine_y [dict get $taps $column] $net
+  lappend spine_nets $net
+}
+foreach iterm $sinks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set column 0
+  foreach bound $bounds {
+    if {$pin_x / double($dbu) > $bound} {
+      incr column
+    }
+  }
+  $iterm connect [lindex $spine_nets $column]
+}
+
+# Build the trees below the spine nets, below every clock gate and on ring_clk
+set tree_nets [lmap net $spine_nets {$net getName}]
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+puts "cts: building trees on [llength $tree_nets] nets"
+clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) \
+  -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Return the mean clock arrival of a pin at each corner, in ps
+proc arrival {pin} {
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  if {![dict exists $times clk]} {
+    return {}
+  }
+  return [dict map {corner seconds} [dict get $times clk] {expr {$seconds * 1e12}}]
+}
+
+# Return the mean arrival at a column's registers
+proc column_arrival {column corner} {
+  set total 0.0
+  set count 0
+  dict for {name register_column} $::register_column {
+    if {$register_column != $column} {
+      continue
+    }
+    set times [arrival $name/CLK]
+    if {![dict size $times]} {
+      continue
+    }
+    set total [expr {$total + [dict get $times $corner]}]
+    incr count
+  }
+  return [expr {$total / $count}]
+}
+
+# Sort the spine registers by column once
+set register_column {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(SCAN_FLOP)} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column 0
+  foreach bound $bounds {
+    if {$x / double($dbu) > $bound} {
+      incr column
+    }
+  }
+  dict set register_column [$inst getName] $column
+}
+
+# Read the tiles' own insertion delay at the slow corner
+set file [open $::env(TILE_DIR)/views/clock_insertion_ss.txt r]
+set tile_insertion [string trim [read $file]]
+close $file
+puts [format "cts: tile insertion delay at ss %.1f ps" $tile_insertion]
+
+# Delay each column's spine net until its registers are clocked with the tiles' registers
+foreach column {0 1 2 3} {
+  for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+    estimate_parasitics -placement
+    set tile_arrival 0.0
+    foreach row {n s} {
+      set tile_arrival [expr {$tile_arrival + [dict get [arrival u_tile_$row$column/clk] ss] / 2}]
+    }
+    set spine_arrival [column_arrival $column ss]
+    set gap [expr {$tile_arrival + $tile_insertion - $spine_arrival}]
+    puts [format "cts: column %d round %d: tile registers at %.1f ps, spine registers at %.1f ps, gap %.1f ps" \
+      $column $round [expr {$tile_arrival + $tile_insertion}] $spine_arrival $gap]
+    if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE)} {
+      break
+    }
+    # Insert about one buffer for each step of the gap, short of it to avoid overshoot
+    set count [expr {max(1, int(abs($gap) / $::env(CTS_DELAY_STEP)))}]
+    if {$gap > 0} {
+      set loads [list clk_spine$column]
+    } else {
+      set loads [list clk_drive_u_tile_n$column clk_drive_u_tile_s$column]
+    }
+    foreach load $loads {
+      set inst [$block findInst $load]
+      lassign [$inst getLocation] x y
+      for {set buffer 0} {$buffer < $count} {incr buffer} {
+        insert_buffer -buffer_cell $delay_buffer -net [[[$inst findITerm A] getNet] getName] \
+          -load_pins [list $load/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+          -buffer_name clk_delay_${load}_${round}_$buffer
+      }
+    }
+  }
+}
+
+# Clock each SRAM through a buffer of its own, hung on the tree of the registers that drive
+# it at the first level that runs far enough ahead of them
+set srams {}
+foreach iterm $sram_pins {
+  dict lappend srams [[$iterm getInst] getName] $iterm
+}
+dict for {name pins} $srams {
+  set sram [$block findInst $name]
+
+  # Find the registers on the SRAM's inputs, through one inverter or buffer
+  set registers {}
+  foreach input [$sram getITerms] {
+    if {![$input isInputSignal] || [$input getNet] eq "NULL" || [$input getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach driver [[$input getNet] getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set source [$driver getInst]
+      if {[[$source getMaster] getName] ne $::env(SCAN_FLOP) && [$source findITerm A] ne "NULL"} {
+        set back [[$source findITerm A] getNet]
+        if {$back ne "NULL"} {
+          foreach pin [$back getITerms] {
+            if {[$pin isOutputSignal]} {
+              set source [$pin getInst]
+            }
+          }
+        }
+      }
+      if {[[$source getMaster] getName] eq $::env(SCAN_FLOP)} {
+        dict set registers [$source getName] [[[$source findITerm CLK] getNet] getName]
+      }
+    }
+  }
+  if {![dict size $registers]} {
+    error "cts: no registers found on the inputs of $name"
+  }
+  set total 0.0
+  set leaves {}
+  foreach register [dict keys $registers] {
+    set total [expr {$total + [dict get [arrival $register/CLK] ss]}]
+    dict incr leaves [dict get $registers $register]
+  }
+  set register_arrival [expr {$total / [dict size $registers]}]
+
+  # List the nets from the registers' most common leaf up to the trunk
+  set leaf [lindex [lsort -stride 2 -index 1 -integer -decreasing $leaves] 0]
+  set levels {}
+  set net [$block findNet $leaf]
+  while {$net ne "NULL" && [llength $levels] < 12} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver $pin
+      }
+    }
+    if {$driver eq "" || [[$driver getInst] findITerm A] eq "NULL"} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    lappend levels $net
+  }
+
+  # Drive the SRAM's clock pins from a buffer beside them
+  lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
+  set sram_net [odb::dbNet_create $block clk_$name]
+  foreach pin $pins {
+    $pin connect $sram_net
+  }
+  set buffer [add_buffer clk_drive_$name [$db findMaster $::env(CTS_SRAM_BUFFER)] \
+    [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] [lindex $levels 0] $sram_net]
+
+  # Move the buffer's input up the tree until the SRAM leads its registers by enough
+  set best ""
+  foreach net $levels {
+    [$buffer findITerm A] disconnect
+    [$buffer findITerm A] connect $net
+    estimate_parasitics -placement
+    set lead [expr {$register_arrival - [dict get [arrival [$sram getName]/[[[lindex $pins 0] getMTerm] getName]] ss]}]
+    if {$best eq "" || $lead > [lindex $best 1]} {
+      set best [list $net $lead]
+    }
+    if {$lead >= $::env(CTS_SRAM_LEAD) - $::env(CTS_SRAM_TOLERANCE)} {
+      break
+    }
+  }
+  lassign $best net lead
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $net
+  puts [format "cts: %s on %s, %.1f ps ahead of its %d registers at ss" $name [$net getName] $lead \
+    [dict size $registers]]
+}
+estimate_parasitics -placement
+
+# Buffer the long scan wires between the tiles and the spine stripes
+repair_design

@@ -1,0 +1,6 @@
+# Extracted parasitics of the final layout
+
+source flow/load.tcl
+load_design $build/11_final.odb
+extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+write_spef $build/11_final.spef

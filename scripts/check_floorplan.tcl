@@ -135,14 +135,34 @@ if {[info exists ::env(CHECK_SCAN_ONLY)]} {
   exit
 }
 
-# Cell area over the core, taps included
+# Tell filler, decap and tap cells from logic cells
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    return 0
+  }
+  foreach pattern {FILLER* DECAP* TAPCELL*} {
+    if {[string match $pattern [$master getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Logic cell area over the core
 set cell_area 0.0
+set physical_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {![$master isBlock]} {
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+  set area [expr {double([$master getWidth]) * [$master getHeight]}]
+  if {[is_logic $inst]} {
+    set cell_area [expr {$cell_area + $area}]
+  } elseif {![$master isBlock]} {
+    set physical_area [expr {$physical_area + $area}]
   }
 }
+puts [format "check floorplan: %.1f um2 of logic cells, %.1f um2 of filler, decap and tap cells left out" \
+  [expr {$cell_area / $dbu / $dbu}] [expr {$physical_area / $dbu / $dbu}]]
 
 if {$level eq "m2l_tile"} {
   # Size and utilization of the tile
@@ -227,7 +247,7 @@ if {$level eq "m2l_tile"} {
     set band_area 0.0
     foreach inst [$block getInsts] {
       set box [$inst getBBox]
-      if {[$box yMax] <= $band_top} {
+      if {[$box yMax] <= $band_top && [is_logic $inst]} {
         set band_area [expr {$band_area + double([$box getDX]) * [$box getDY]}]
       }
     }
@@ -315,11 +335,11 @@ if {$level eq "m2l_tile"} {
 
   # Keep-outs: no logic cell within the halo of an SRAM, and none beside a tile in its row,
   # which is a channel or the die's margin. Cells may abut a tile's spine edge, where its pins
-  # are. Tap cells are left out, since a row may end at a halo corner.
+  # are. Filler, decap and tap cells are left out, since a row may end at a halo corner.
   set halo [expr {round($::env(FLOORPLAN_SRAM_HALO) * $dbu)}]
   set intruders 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [string match $::env(TAP_CELL) [[$inst getMaster] getName]]} {
+    if {![is_logic $inst]} {
       continue
     }
     set cell [$inst getBBox]

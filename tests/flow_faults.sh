@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # Flow check fault runs: each flow check must fail, with its own message, on a placed tile
-# database or a constraint set that breaks its rule. Needs build/m2l_tile/5_place.odb.
+# database, an abstract or a constraint set that breaks its rule. Needs build/m2l_tile/5_place.odb.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -27,12 +27,26 @@ expect_fail() {
   fi
 }
 
+# Run one check on a good input and require a pass
+expect_pass() {
+  local name=$1
+  shift
+  local log=$out/$name.log
+  if "$@" > "$log" 2>&1 && grep -q "PASS" "$log"; then
+    echo "flow control $name: passed"
+  else
+    echo "flow control $name: FAILED on the good input, see $log"
+    tail -n 5 "$log"
+    failed=$((failed + 1))
+  fi
+}
+
 tile() {
   make --no-print-directory LEVEL=m2l_tile session "$@"
 }
 
-# Damaged databases
-for fault in supply scan_enable pin_side; do
+# Damaged databases, and a filled one
+for fault in supply scan_enable pin_side slvt_share rvt_share band_wire filled; do
   if ! tile SCRIPT=tests/faults/damage.tcl FAULT=$fault FAULT_DB=$out/$fault.odb > "$out/$fault.damage.log" 2>&1; then
     echo "flow fault $fault: the damaged database could not be written"
     tail -n 5 "$out/$fault.damage.log"
@@ -51,6 +65,30 @@ expect_fail unmatched_constraint "warnings or errors while reading" \
   "CHECK_SDC=constraints/m2l_tile.func.sdc tests/faults/unmatched.sdc"
 expect_fail unconstrained_endpoint "check_setup is not clean" \
   tile SCRIPT=scripts/check_constraints.tcl CHECK_MODE=func CHECK_SETUP=1 CHECK_SDC=$out/no_drain_budget.sdc
+
+# Vt shares
+expect_pass vt tile SCRIPT=scripts/check_vt.tcl
+expect_fail slvt_share "SLVT share" tile SCRIPT=scripts/check_vt.tcl CHECK_DB=$out/slvt_share.odb
+expect_fail rvt_share "RVT share" tile SCRIPT=scripts/check_vt.tcl CHECK_DB=$out/rvt_share.odb
+
+# The band, against an abstract of the placed tile
+lef=$out/band_open.lef
+echo "flow faults: writing the tile abstract, log $out/band_open.log"
+if ! tile SCRIPT=tests/faults/abstract.tcl ABSTRACT_LEF=$lef > "$out/band_open.log" 2>&1; then
+  echo "flow fault band: the abstract could not be written"
+  tail -n 5 "$out/band_open.log"
+  failed=$((failed + 1))
+fi
+awk '$1 == "OBS" { obs = 1 } obs && $1 == "LAYER" { band = ($2 == "M6") } obs && band && $1 == "RECT" { $3 = 0 } { print }' \
+  "$lef" > "$out/band_closed.lef"
+expect_pass band tile SCRIPT=scripts/check_band.tcl CHECK_LEF=$lef
+expect_fail band_wire "signal wire of net" tile SCRIPT=scripts/check_band.tcl CHECK_DB=$out/band_wire.odb CHECK_LEF=$lef
+expect_fail band_closed "obstruction .* closes the band" tile SCRIPT=scripts/check_band.tcl CHECK_LEF=$out/band_closed.lef
+
+# Filler and decap cells, which count as no logic
+expect_pass filled_floorplan tile SCRIPT=scripts/check_floorplan.tcl CHECK_DB=$out/filled.odb
+expect_pass filled_vt tile SCRIPT=scripts/check_vt.tcl CHECK_DB=$out/filled.odb
+expect_pass filled_band tile SCRIPT=scripts/check_band.tcl CHECK_DB=$out/filled.odb CHECK_LEF=$lef
 
 # A macro count that the floorplan does not have
 expect_fail macro_count "macros, not the 1 of the floorplan" tile SCRIPT=scripts/check_macros.tcl CHECK_MACRO_COUNT=1

@@ -19,6 +19,40 @@ proc first_inst {pattern} {
   error "damage: no instance of $pattern"
 }
 
+# Swap logic cells of some flavours to another until a share of them has moved
+proc swap_flavour {from to share} {
+  set db [ord::get_db]
+  set cells {}
+  set logic 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} {
+      continue
+    }
+    incr logic
+    if {[regexp {^(.*_ASAP7_75t_)(L|R|SL)$} $name -> stem flavour] && $flavour in $from} {
+      set master [$db findMaster $stem$to]
+      if {$master ne "NULL"} {
+        lappend cells $inst $master
+      }
+    }
+  }
+  set goal [expr {round($share * $logic)}]
+  set swapped 0
+  foreach {inst master} $cells {
+    if {$swapped >= $goal} {
+      break
+    }
+    if {[$inst swapMaster $master]} {
+      incr swapped
+    }
+  }
+  if {$swapped < $goal} {
+    error "damage: only $swapped of $goal cells could be swapped to $to"
+  }
+  puts "damage: $swapped of $logic logic cells swapped from [join $from {, }] to $to"
+}
+
 switch $::env(FAULT) {
   supply {
     # A standard cell whose VDD pin is left off the supply net
@@ -47,6 +81,47 @@ switch $::env(FAULT) {
     odb::dbBox_create $bpin $layer $x [expr {[$die yMax] - $width}] [expr {$x + $height}] [$die yMax]
     $bpin setPlacementStatus PLACED
     puts "damage: ring_in_valid moved to the north edge"
+  }
+  slvt_share {
+    # Two in five logic cells swapped to SLVT
+    swap_flavour {L R} SL 0.40
+  }
+  rvt_share {
+    # Two in five logic cells swapped from RVT to LVT
+    swap_flavour R L 0.40
+  }
+  band_wire {
+    # A net routed on M6 through the band, with a via from M5
+    set tech [ord::get_db_tech]
+    foreach net [$block getNets] {
+      if {[$net getSigType] eq "SIGNAL" && [$net getWire] eq "NULL"} {
+        break
+      }
+    }
+    set y [lindex [[$block findTrackGrid [$tech findLayer M6]] getGridY] 100]
+    set x [expr {[[$block getDieArea] xMin] + 20 * $dbu}]
+    set wire [odb::dbWire_create $net]
+    set encoder [odb::dbWireEncoder]
+    $encoder begin $wire
+    $encoder newPath [$tech findLayer M5] ROUTED
+    $encoder addPoint $x $y
+    $encoder addTechVia [$tech findVia VIA56]
+    $encoder addPoint [expr {$x + 5 * $dbu}] $y
+    $encoder end
+    puts "damage: [$net getName] routed on M6 at y = [expr {$y / double($dbu)}] um"
+  }
+  filled {
+    # No fault: the rows filled with decap and filler cells, as after routing. Each Vt
+    # implant needs fillers of its own flavour.
+    set fillers {}
+    foreach flavour {L R SL} {
+      foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$flavour
+      }
+    }
+    filler_placement $fillers
+    global_connect
+    puts "damage: rows filled"
   }
   default {
     error "damage: unknown fault $::env(FAULT)"

@@ -113,7 +113,8 @@ module m2l_lane
   end
 
   // Decode the slot one stage early
-  // The accumulate stage then starts from one-hot selects, each loading only 64 bits.
+  // The accumulate stage then starts from one-hot selects, each loading only 64 bits. Slots
+  // that no lane uses stay at 0, so that no register is left without a load.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       product_enable <= '0;
@@ -121,7 +122,9 @@ module m2l_lane
       product_merge <= 1'b0;
       product_finish <= 1'b0;
     end else begin
-      for (int index = 0; index < LANE_SLOTS; index++) begin
+      product_enable <= '0;
+      product_keep <= '0;
+      for (int index = 0; index < used_slots(); index++) begin
         product_enable[index] <= partial_valid_q & (partial_slot_q == SLOT_W'(index));
         product_keep[index] <= partial_valid_q & ~partial_write_q & (partial_slot_q == SLOT_W'(index));
       end

@@ -58,6 +58,18 @@ package m2l_tile_pkg;
     return lane_last_local(lane) - lane_first_local(lane);
   endfunction
 
+  // Slots that some lane uses
+  function automatic int used_slots();
+    int count;
+    count = 0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lane_products(lane) > 0 && lane_last_slot(lane) + 1 > count) begin
+        count = lane_last_slot(lane) + 1;
+      end
+    end
+    return count;
+  endfunction
+
   // Lanes of the first and last product of a local
   function automatic int local_first_lane(input int local_index);
     return local_index * NUM_MOMENTS / WINDOW;

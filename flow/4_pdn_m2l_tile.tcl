@@ -1,10 +1,13 @@
 # Tile grid
 
-# Rails and M5 straps over the whole core, as the platform grid has them
+# Rails and M5 straps over the whole core
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset 0.300
+# Widen the M5 straps and halve their pitch, because they alone carry the current down into
+# the band, where the tile has no M6
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
+  -offset 0.300
 
 # Run the M6 straps, which are the supply pins, only above the band
 set core [$block getCoreArea]

@@ -14,7 +14,7 @@ set_global_routing_layer_adjustment $::env(ROUTE_SIGNAL_LAYERS) $::env(ROUTE_LAY
 # Route, and stop on overflow
 pin_access
 global_route -congestion_iterations $::env(ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $reports/9_congestion.rpt
+  -congestion_report_file $reports/9_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -212,6 +212,7 @@ checks: $(if $(CHECK_DB),,$(BUILD_DIR)/5_place.odb)
 	$(call run_stage,check_macros,$(call openroad,scripts/check_macros.tcl))
 	$(call run_stage,check_supply,$(call openroad,scripts/check_supply.tcl))
 	$(call run_stage,check_floorplan,$(call openroad,scripts/check_floorplan.tcl))
+	$(call run_stage,check_vt,$(call openroad,scripts/check_vt.tcl))
 	@echo "[$(LEVEL)] checks: PASS"
 
 # Scan check on the scan-swapped database
@@ -223,6 +224,11 @@ check_scan: $(BUILD_DIR)/3_scan_swap.odb
 .PHONY: session
 session:
 	$(call openroad,$(SCRIPT))
+
+# Bump sites on the top's grid, for the sign-off IR run (make LEVEL=m2l_top bumps)
+.PHONY: bumps
+bumps: $(BUILD_DIR)/4_pdn.odb
+	$(call run_stage,bumps,CHECK_DB=$(BUILD_DIR)/4_pdn.odb $(call openroad,scripts/bump_sites.tcl))
 
 # Hand-off views of one level: GDS, LEF, Liberty, netlist, SPEF and SDC
 .PHONY: handoff

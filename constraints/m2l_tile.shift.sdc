@@ -18,6 +18,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # Test mode takes the resets straight from the pins, so that the tester controls them
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds rst_n high while it shifts, so no reset reaches a register in this mode
+set_case_analysis 1 [get_ports rst_n]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs -no_clocks]

@@ -1,4 +1,4 @@
-# Top scan ports in the flow
+# Top constraints of the flow, beyond the sign-off modes
 
 # The flow times scan_en and test_mode as ordinary inputs, so that their nets get buffer
 # trees and the scan paths get repaired. Sign-off holds them in each mode by case analysis.
@@ -10,3 +10,7 @@ unset_case_analysis [get_ports test_mode]
 # period, and the functional mode holds them by case analysis, so their paths into either
 # clock's registers get the 10 ns of the shift period here. Hold is timed as usual.
 set_max_delay 10000 -from [get_ports {scan_en test_mode}]
+
+# The tiles' timing views set no slew limit on their input pins, so a long wire into a tile
+# would stay unbuffered. Limit slew everywhere to have repair buffer such wires.
+set_max_transition 250 [current_design]

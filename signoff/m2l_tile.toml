@@ -94,6 +94,23 @@ from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is synchronized on both edges at this level, and only the port gates see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_port.ack_reg", "u_node.req_reg"]
+reason = "the ring's four-phase handshake: req crosses to clk and ack back to ring_clk, each through m2l_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_clk_port.ack_rdata[*]_reg"]
+to = ["u_node.out_data[*]_reg"]
+reason = "read data stays in ack_rdata while ack is high, and the node loads it only after its synchronized ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_node.req_address[*]_reg"]
+to = ["u_clk_port.ack_rdata[*]_reg"]
+reason = "the address register holds still while req is high, and the clk side loads ack_rdata only on an access, which follows from its synchronized req"
+
 # The spine's SRAMs stand in the testbench's surrounding RTL
 [[macro]]
 name = "fakeram_256x64"

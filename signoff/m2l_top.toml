@@ -1,4 +1,4 @@
-include = "signoff/m2l_top.limits.toml"
+include = ["signoff/m2l_top.limits.toml", "signoff/m2l_top.bumps.toml"]
 design = "design.json"
 
 [files]
@@ -39,3 +39,20 @@ scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
 reason = "rst_n is synchronized on both edges at this level, and only the port gates of mom_tready, rec_ready and loc_tvalid see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_clk_port.ack_reg", "u_ring_node.req_reg"]
+reason = "the ring's four-phase handshake: req crosses to clk and ack back to ring_clk, each through m2l_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_clk_port.ack_rdata[*]_reg"]
+to = ["u_ring_node.out_data[*]_reg"]
+reason = "read data stays in ack_rdata while ack is high, and the node loads it only after its synchronized ack"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.req_address[*]_reg"]
+to = ["u_ring_clk_port.ack_rdata[*]_reg"]
+reason = "the address register holds still while req is high, and the clk side loads ack_rdata only on an access, which follows from its synchronized req"

@@ -1000,12 +1000,23 @@ domain.
      - Contents
    * - 0 to 7
      - ``clk``
-     - Chain t holds one eighth of the top's ``clk`` flops and tile t's chain 0
+     - Tile t's chain 0, then one of eight stripes of the spine's ``clk`` flops
    * - 8
      - ``ring_clk``
-     - The top's ``ring_clk`` flops and every tile's chain 1, n0 to s3 in series
+     - Every tile's chain 1, n0 to s3 in series, then the spine's ``ring_clk`` flops
 
 In ``shift`` mode ``scan_en`` is 1 and both clocks run at 100 MHz.
+
+The chains are stitched by location after placement (``flow/6_scan_stitch.tcl``). In
+the tile, each chain runs through bands of rows 5.4 µm high, west to east in one band and
+back in the next. At the top, the spine's ``clk`` flops are split by height into eight
+stripes, the four southern ones for the south tiles, and each stripe is joined west to
+east, so that it ends near the ``scan_out`` pins on the east edge. The ``ring_clk`` flops
+are joined in bands like the tile's. Each scan input and output gets a port buffer. No
+chain ends on a synchronizer's first stage, because the next chain element would then load
+that stage. The stage writes ``scan_chains.tsv`` with each chain's length, which is also
+its number of inversions, and ``tests/gatesim/run_flush.sh`` shifts a pattern through
+every chain of the final netlist.
 
 Floorplan
 =========
@@ -1065,6 +1076,26 @@ offset is set by the clock tree, not by the RTL.
 The two clocks are asynchronous, and every path between them passes through
 ``m2l_sync`` or a handshake and is bounded by a ``set_max_delay`` in the constraints.
 
+The tile's trees are built by the tree builder with ``BUFx12`` at the root and ``BUFx4``
+and ``BUFx8`` below. Clock wires are estimated with M5's resistance, because the
+platform's default clock estimate is more than twice it.
+
+The top's ``clk`` trunk (``flow/7_cts_m2l_top.tcl``) is built as follows:
+
+#. Repeaters every 65 µm carry the clock from the pin to the middle of the spine.
+#. The root splits west and east to a node midway between each pair of tile columns,
+   and each node drives the taps of its two columns, so that every tap is equally far
+   from the root.
+#. Each tap drives a buffer beside the ``clk`` pin of each of its two tiles, and a spine
+   net that carries the column's registers and clock gates. The tree builder then
+   builds a tree below each spine net, below each clock gate, and on ``ring_clk``.
+#. Delay buffers are inserted ahead of each spine net until the column's spine
+   registers are clocked, at SS, within 10 ps of the tile registers, which is the tile
+   pin's arrival plus the tile's insertion delay. The insertion delay is the mean clock
+   arrival at the tile's registers, written beside each timing view in the same session.
+#. Each SRAM gets a clock buffer of its own, hung on the tree of the registers that drive
+   its inputs, at the lowest level that leads those registers by at least 25 ps at SS.
+
 Power grid and IR drop
 ======================
 
@@ -1074,6 +1105,13 @@ the tile pins and spine cells. Each SRAM counts as 3 mW. The top's analysis appl
 tile's own workload power, from the tile's run on the sustained workload, at that
 tile's M6 supply pins. A top IR run in which any tile draws no current is a failed run,
 because it would understate the drop in the straps and mesh that feed the tiles.
+
+The top is fed at bumps on its M9 mesh. Each rail's bumps lie on a 43.2 µm grid, every
+second M9 strap of that rail, and the two rails are staggered by half a pitch in both
+directions. Each bump is a 16 µm pad, which meets its strap at three points. The sites
+are generated from the grid by ``scripts/bump_sites.tcl`` (``make LEVEL=m2l_top
+bumps``) into ``signoff/m2l_top.bumps.toml``, which the top's sign-off configuration
+includes.
 
 Sizes and margins
 =================

@@ -8,7 +8,8 @@ set die [$block getDieArea]
 set trunk_buffer [$db findMaster $::env(CTS_TRUNK_BUFFER)]
 set delay_buffer $::env(CTS_DELAY_BUFFER)
 
-# Place a new buffer between two nets
+# Place a new buffer between two nets. The nets take names of their own, because OpenSTA's
+# SPEF reader cannot annotate a net that has the same name as an instance.
 proc add_buffer {name master x y input output} {
   set inst [odb::dbInst_create $::block $master $name]
   $inst setLocation [expr {round($x * $::dbu)}] [expr {round($y * $::dbu)}]
@@ -61,25 +62,25 @@ set step $::env(CTS_TRUNK_STEP)
 set input $clk_net
 set index 0
 while {$x < $centre - $step / 2} {
-  set output [odb::dbNet_create $block clk_trunk_in$index]
+  set output [odb::dbNet_create $block clk_trunk_in${index}_net]
   add_buffer clk_trunk_in$index $trunk_buffer $x $spine_y $input $output
   set input $output
   set x [expr {$x + $step}]
   incr index
 }
-set root_net [odb::dbNet_create $block clk_trunk_root]
+set root_net [odb::dbNet_create $block clk_trunk_root_net]
 add_buffer clk_trunk_root $trunk_buffer $centre $spine_y $input $root_net
 
 # Split the trunk west and east, to a node between each pair of columns, then to the taps
 set taps {}
 foreach {side first second} {west 0 1 east 2 3} {
   set node_x [expr {([lindex $columns $first] + [lindex $columns $second]) / 2.0}]
-  set half [odb::dbNet_create $block clk_trunk_${side}_half]
+  set half [odb::dbNet_create $block clk_trunk_${side}_half_net]
   add_buffer clk_trunk_${side}_half $trunk_buffer [expr {($centre + $node_x) / 2}] $spine_y $root_net $half
-  set node [odb::dbNet_create $block clk_trunk_$side]
+  set node [odb::dbNet_create $block clk_trunk_${side}_net]
   add_buffer clk_trunk_$side $trunk_buffer $node_x $spine_y $half $node
   foreach column [list $first $second] {
-    set tap [odb::dbNet_create $block clk_tap$column]
+    set tap [odb::dbNet_create $block clk_tap${column}_net]
     add_buffer clk_tap$column $trunk_buffer [lindex $columns $column] $spine_y $node $tap
     dict set taps $column $tap
   }
@@ -102,7 +103,7 @@ set bounds [list [expr {([lindex $columns 0] + [lindex $columns 1]) / 2}] $centr
   [expr {([lindex $columns 2] + [lindex $columns 3]) / 2}]]
 set spine_nets {}
 foreach column {0 1 2 3} {
-  set net [odb::dbNet_create $block clk_spine$column]
+  set net [odb::dbNet_create $block clk_spine${column}_net]
   add_buffer clk_spine$column $trunk_buffer [lindex $columns $column] $spine_y [dict get $taps $column] $net
   lappend spine_nets $net
 }

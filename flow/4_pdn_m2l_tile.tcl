@@ -28,5 +28,7 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $pitch -o
 puts [format "pdn: %d M6 strap pairs from %.3f um above the core edge" $straps $offset]
 
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Stack one cut wide from the rails to the M5 straps, because a stack as wide as the strap
+# blocks M3 tracks under every strap
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}

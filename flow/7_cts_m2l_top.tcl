@@ -200,8 +200,12 @@ foreach column {0 1 2 3} {
     if {abs($gap) < $::env(CTS_BALANCE_TOLERANCE)} {
       break
     }
-    # Insert about one buffer for each step of the gap, short of it to avoid overshoot
-    set count [expr {max(1, int(abs($gap) / $::env(CTS_DELAY_STEP)))}]
+    # Insert one buffer for each step of the gap, and stop once the gap is under half a step,
+    # because another buffer would only move it to the other side
+    set count [expr {round(abs($gap) / $::env(CTS_DELAY_STEP))}]
+    if {$count == 0} {
+      break
+    }
     if {$gap > 0} {
       set loads [list clk_spine$column]
     } else {

@@ -6,6 +6,7 @@ SHELL := /bin/bash
 .SECONDARY:
 .PHONY: FORCE
 .EXPORT_ALL_VARIABLES:
+.SECONDEXPANSION:
 
 FLOW_HOME ?= /opt/orfs/flow
 YOSYS ?= yosys
@@ -62,7 +63,7 @@ gds: $(BUILD_DIR)/11_final.gds
 spef: $(BUILD_DIR)/11_final.spef
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_tt.lib
 report: $(BUILD_DIR)/reports/5_place_timing.rpt
-image: runs/$(LEVEL)_place.png
+image: runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png
 
 # Stage settings and scripts enter each stage's stamp. Only settings from the files or the
 # command line count, because a level's settings reach the other level's make as environment.
@@ -185,10 +186,12 @@ $(BUILD_DIR)/11_final.spef: $(BUILD_DIR)/11_final.odb flow/write_spef.tcl
 $(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl
 	$(call run_stage,5_place_report,$(call openroad,flow/report_timing.tcl))
 
-# Layout picture
-runs/$(LEVEL)_place.png: $(BUILD_DIR)/5_place.odb flow/save_image.tcl
-	$(call run_stage,5_place_image,IMAGE_FILE=$(BUILD_DIR)/5_place_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
-	magick $(BUILD_DIR)/5_place_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
+# Layout pictures, placed and final
+IMAGE_STAGE_place := 5_place
+IMAGE_STAGE_final := 11_final
+runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png: runs/$(LEVEL)_%.png: $(BUILD_DIR)/$$(IMAGE_STAGE_$$*).odb flow/save_image.tcl
+	$(call run_stage,$*_image,IMAGE_STAGE=$(IMAGE_STAGE_$*) IMAGE_FILE=$(BUILD_DIR)/$*_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
+	magick $(BUILD_DIR)/$*_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
 
 # Abstract and timing views, one corner a session
 $(BUILD_DIR)/views.hash: $(BUILD_DIR)/$(VIEWS_STAGE).odb $(if $(filter 11_final,$(VIEWS_STAGE)),$(BUILD_DIR)/11_final.spef) FORCE
@@ -255,10 +258,10 @@ own-checks: $(BUILD_DIR)/11_final.odb
 	@$(call own_check,vt_mix,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_vt.tcl))
 	@$(call own_check,clock_tree_ss,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
 	@$(call own_check,clock_tree_ff,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
-	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL))
-	@$(call own_check,scan_flush,bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(BUILD_DIR)/scan_chains.tsv)
+	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
+	@$(call own_check,scan_flush,FLUSH_TILES=all bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(BUILD_DIR)/scan_chains.tsv)
 	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_band.tcl)),true)
-	@failed=$$(grep -l FAIL $(OWN_DIR)/*.verdict | wc -l); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
+	@failed=$$(cat $(OWN_DIR)/*.verdict | grep -c FAIL || true); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the own checks
 .PHONY: signoff

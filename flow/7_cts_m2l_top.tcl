@@ -289,11 +289,14 @@ dict for {name pins} $srams {
 
   # Drive the SRAM's clock pins from a buffer beside them
   lassign [[lindex $pins 0] getAvgXY] found pin_x pin_y
-  set sram_net [odb::dbNet_create $block clk_$name]
+  # Name the net and buffer without the hierarchy's slashes, which the SPEF reader takes
+  # for a path
+  set base [string map {/ _} $name]
+  set sram_net [odb::dbNet_create $block clk_$base]
   foreach pin $pins {
     $pin connect $sram_net
   }
-  set buffer [add_buffer clk_drive_$name [$db findMaster $::env(CTS_SRAM_BUFFER)] \
+  set buffer [add_buffer clk_drive_$base [$db findMaster $::env(CTS_SRAM_BUFFER)] \
     [expr {$pin_x / double($dbu)}] [expr {$pin_y / double($dbu)}] [lindex $levels 0] $sram_net]
 
   # Move the buffer's input up the tree until the SRAM leads its registers by enough

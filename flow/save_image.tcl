@@ -1,6 +1,6 @@
 # Layout picture
 
-read_db $::env(BUILD_DIR)/5_place.odb
+read_db $::env(BUILD_DIR)/$::env(IMAGE_STAGE).odb
 
 # Show cells, pins and blockages without the supply grid and rails. Cells narrower than a
 # pixel are not drawn, so the picture is drawn large and scaled down afterwards.

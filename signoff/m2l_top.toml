@@ -35,6 +35,13 @@ stage = "layout"
 reason = "the flow swaps every flop for a scan flop and stitches the chains after synthesis"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_tile_*.rst_n"]
+modes = ["func"]
+reason = "each tile synchronizes rst_n on both edges itself, and the tile's own sign-off run checks that scheme"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -56,3 +63,9 @@ scheme = "qualified"
 from = ["u_ring_node.req_address[*]_reg"]
 to = ["u_ring_clk_port.ack_rdata[*]_reg"]
 reason = "the address register holds still while req is high, and the clk side loads ack_rdata only on an access, which follows from its synchronized req"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.access_write_reg", "u_ring_node.req_address[*]_reg", "u_ring_node.req_wdata[*]_reg"]
+to = ["u_top_registers.hold_reg"]
+reason = "a configuration write: the write bit, address and data hold still while req is high, and the clk side writes HOLD only on an access, which follows from its synchronized req"

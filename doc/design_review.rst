@@ -90,14 +90,15 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        the broadcast and the feed, about 150 tracks.
      - Global route of the placed top: no overflow over the tile bands in
        m2l_top-place-02, and none anywhere once the spine was raised to 58.32 µm
-       (m2l_top-place-04)
+       (m2l_top-place-04). After the clock trees and repair, global routing has no
+       overflow and uses 18.7% of M6 (m2l_top-route-01)
    * - R9
      - serious
      - The lanes, about 1,450 µm², placed in the band (1,667 µm²) would sit at 87%
        density where the tile has no M6.
      - The lanes take the spine-side half of the tile.
-     - ``scripts/check_floorplan.tcl`` on the placed tile: 56.7% under the band against
-       57.4% overall (m2l_tile-place-01)
+     - ``scripts/check_floorplan.tcl`` on the placed tile: 56.8% under the band against
+       56.9% overall, and 58.9% against 59.6% on the final tile (m2l_tile-route-02)
    * - R10
      - minor
      - The feed path to n0 is one cycle shorter than the broadcast path, so the first
@@ -117,7 +118,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - A register behind a clock gate that is off during reset gets no edge, so its
        synchronous reset never acts.
      - The clock-gate wrapper turns its clock on while its domain's reset is asserted.
-     - ``reset_compute`` run. Four-state simulation after reset (not run yet)
+     - ``reset_compute`` run. Four-state simulation after reset of the final tile
+       netlist, ``tests/gatesim/run_reset_xcheck.sh`` (m2l_tile-route-02)
    * - R13
      - minor
      - The bound first stated, 3,276 interactions, is wrong. A product is at most 2^46,
@@ -131,7 +133,9 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        repair.
      - Each SRAM is clocked about 30 ps ahead of its registers, and the top's budget
        keeps 2,500 cells for repair and scan.
-     - Top hold at FF after the clock tree (not run yet)
+     - Top hold at FF after the clock tree: each SRAM is driven 26 to 52 ps ahead of
+       its registers at SS, and no SRAM input misses hold at FF. Six ``mom_tdata`` input
+       registers miss by up to 1.5 ps (m2l_top-route-02)
    * - R15
      - minor
      - The specification's cell settings, 52,000 and 34,000, are twice the estimates, so a
@@ -146,7 +150,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - Both edges of each reset are synchronized at every level. The raw reset acts
        only at the port AND gates. ``ring_rst_n`` is also timed to ``ring_clk`` as a
        ring input, so its assertion meets setup at the synchronizer.
-     - ``reset_ring`` run. Sign-off crossings check of the reset scheme (not run yet)
+     - ``reset_ring`` run. Sign-off crossings check of the reset scheme, passed on the
+       final tile (m2l_tile-route-02)
    * - R17
      - serious
      - A configuration write that comes back not taken during a compute reset can
@@ -169,4 +174,6 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        tiles drawing nothing would pass.
      - Each tile's own workload power is applied at its M6 supply pins, and a run with
        a tile at zero load fails.
-     - Top IR run (not run yet)
+     - Top IR run, which the sign-off command feeds at the bump sites with each tile's
+       own workload power: 3.99% on VDD against 2%, worst at an SRAM, so not yet met
+       (m2l_top-route-02). The run with a tile at zero load is not run yet

@@ -1025,7 +1025,7 @@ Tile floorplan
 --------------
 
 The tile is a 2:1 rectangle at 58% utilization, about 100 x 50 µm from the cell
-estimate (see Sizes and margins), and the first synthesis sets its final size. The
+estimate (see Sizes and margins), and the scan netlist sets its final size. The
 lanes take the spine-side half of the tile, and the locals, moment banks and drain
 take the outer half. All ports except the ring sit on the long edge that faces the
 spine, on M5, in the order of the data flow, with the broadcast in the middle, the
@@ -1198,10 +1198,12 @@ moment feed about 50, so the top uses about 150 of the 260. The lanes, about
 1,450 µm², would fill the band's 1,667 µm² to 87%. In the spine-side half, 2,500 µm²,
 they sit at 58%.
 
-The flow sizes the core from the scan netlist instead (4,353 µm² of cells with every
-flop an SDFHx1), which gives a die of 126.144 x 62.640 µm. The band is then 20.9 µm high
-and holds 326 M6 tracks, of which the top needs the same 150. The placed tile has 56.7%
-utilization under the band against 57.4% overall (m2l_tile-place-03).
+The flow sizes the core from the scan netlist instead (4,177 µm² of cells with every
+flop an SDFHx1), which gives a die of 121.392 x 62.640 µm. The band is then 20.9 µm high
+and holds 326 M6 tracks, of which the top needs the same 150. The placed tile has 56.8%
+utilization under the band against 56.9% overall (m2l_tile-route-02). Because the
+outline follows the scan netlist, an RTL change that moves the netlist's area also moves
+the tile's width, and the top must then be built again with the tile's new views.
 
 The long edge facing the spine carries about 234 pins (broadcast 100, feed 50, drain
 71, ``tile_id`` 3, clocks and resets 4, scan 6) against about 2,080 M5 tracks at the
@@ -1223,8 +1225,9 @@ its 33.6 µm, so every horizontal wire that passes one runs on M6 or in the stri
 and below it, and the wires from the recurrence to the east copies, the broadcast's east
 columns and the drain merge all pass the register files at the spine's centre. With a
 48.6 µm spine, 606 global-route overflows remained beside them (m2l_top-place-03); at
-58.32 µm there are none (m2l_top-place-04). With the flow's tile of 126.144 x 62.640 µm
-and channels of 4.32 µm, the die is 521.856 x 187.920 µm.
+58.32 µm there are none (m2l_top-place-04). With the first routed tile, 126.144 x
+62.640 µm, and channels of 4.32 µm, the die is 521.856 x 187.920 µm (m2l_top-route-02).
+The final tile is 121.392 µm wide, which makes the die 19 µm narrower.
 
 SRAM timing
 -----------
@@ -1279,3 +1282,10 @@ At a list end the merge needs 160 cycles for the 160 words, and the next list's 
 window needs group g from its cycle 20g (see Drain). With the column buffers the
 testbench's ``workload`` run, three lists of 189 interactions, measures 100.00 cycles
 an interaction, list ends included, with 7 cycles to spare at group 4.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``ad7ffb4``, whose change came from the sign-off ``rtl``
+check on the first routed tile. After it, an RTL change needs a reason from a report, a
+review or a failing test, and its commit names that reason.

@@ -6,3 +6,7 @@ m2l_top-place-02,m2l_top,place,1.3,0.0,-10.2,757 after 3 iterations,not routed,n
 m2l_tile-place-03,m2l_tile,place,4.4,0.0,-0.5,0,not routed,4267.3,31131,6596355
 m2l_top-place-03,m2l_top,place,0.7,0.0,-10.2,606 after 5 iterations,not routed,7049.6,48588,6596355
 m2l_top-place-04,m2l_top,place,0.5,0.0,-10.2,0 after 5 iterations,not routed,6953.7,47476,f9105e6
+m2l_tile-route-01,m2l_tile,routed (sign-off run),-19.5,-194.3,-16.7,0,0,4446.0,32529,cf5320b
+m2l_tile-route-02,m2l_tile,routed (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,d6f8826
+m2l_top-route-01,m2l_top,global route (stopped in detailed routing),-115.6,not run,3.0,0,not routed,not run,not run,cf5320b
+m2l_top-route-02,m2l_top,routed (sign-off run),98.1,0.0,-1.5,0,not finished,not recorded,51443,b3b2c65

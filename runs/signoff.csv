@@ -1,0 +1,16 @@
+name,figure,value
+m2l_tile,bench_cycles,57280
+m2l_tile,bench_interaction_cycles,100
+m2l_tile,cell_area_um2,4296.29
+m2l_tile,core_area_um2,7211.15
+m2l_tile,die_area_um2,7603.99
+m2l_tile,excepted_endpoints,76
+m2l_tile,exceptions,15
+m2l_tile,hold_slack_ns,0.006975
+m2l_tile,max_delays_ns,1
+m2l_tile,period_ns,1
+m2l_tile,power_mw,14.5284
+m2l_tile,setup_slack_ns,0.02076
+m2l_tile,synth_cells,30944
+m2l_tile,timed_endpoints,14142
+m2l_tile,wire_length_um,154962

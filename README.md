@@ -8,34 +8,41 @@ tile contracts them with its source box's 20 moments into 20 local coefficients.
 seed and derivative recurrence, and the drain merge, between two rows of four hardened
 tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
-![m2l_top after placement](runs/m2l_top_place.png)
+![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-The design is **not signed off**. Both levels are placed at full size; clock trees,
-routing, GDS and the sign-off runs on layout have not been run yet.
+The design is **not signed off**. The tile has been through the whole flow to GDS and a
+whole sign-off run (m2l_tile-route-02). The top has been routed to GDS once and run
+through sign-off (m2l_top-route-02), but that top was built with the views of the first
+routed tile, whose outline was 4.75 µm wider than the final tile's, so it must be built
+again with the final tile's views. `make signoff` has not yet been run from a clean
+checkout.
 
 ## Targets and results
 
-Figures come from the run named in each row (records in `runs/`). Timing at placement
-uses ideal clocks and placement parasitics, and the SRAM views are typical only, so every
-timing figure below is an estimate.
+Figures come from the run named in each row (records in `runs/`, sign-off figures in
+`runs/signoff.csv`). Timing uses parasitics extracted from the layout, but the SRAM views
+are typical only, so every top timing figure is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +4.4 ps, TNS 0, at placement | m2l_tile-place-03, 6596355 |
-| `clk` setup at SS, top | WNS ≥ 0 | +0.5 ps, TNS 0, at placement | m2l_top-place-04, f9105e6 |
-| Hold at FF | ≥ 0 | not repaired yet: -0.5 ps tile, -10.2 ps top, ideal clocks | m2l_tile-place-03, m2l_top-place-04 |
-| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at placement in the functional mode; no clock tree yet | m2l_top-place-04 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | `make ci`, 6596355 |
-| Cells, tile | about 26,000 | 31,131 placed | m2l_tile-place-03 |
-| Cells, top's own logic | about 17,000 | 47,476 placed | m2l_top-place-04 |
-| Cells, engine | about 225,000 | 296,524 placed (32% over) | m2l_tile-place-03, m2l_top-place-04 |
-| Tile outline | 2:1 at 58% | 126.1 x 62.6 µm, 56.9% (57.4% with taps) | m2l_tile-place-03 |
-| Top outline | two rows of four tiles about a spine | 521.9 x 187.9 µm, spine 58.3 µm | m2l_top-place-04 |
-| Tile M6 band for the top | one third of the tracks | 0.333 of the tile height | m2l_tile-place-03 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-place-04 |
-| Static IR drop | 3% a rail (1% tile, 2% top) | not run | |
-| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.0%, RVT 66.2%; top SLVT 0.1%, RVT 79.7% | m2l_tile-place-03, m2l_top-place-04 |
-| Scan | full scan, 100 MHz shift | every flop an SDFHx1 on `scan_en`; chains not stitched yet | flow checks, 6596355 |
+| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-02, d6f8826 |
+| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-02, d6f8826 |
+| `clk` setup at SS, top | WNS ≥ 0 | +98.1 ps, TNS 0, both modes | m2l_top-route-02, b3b2c65 |
+| Hold at FF, top | ≥ 0 | -1.5 ps, 6 endpoints (`mom_tdata` inputs) | m2l_top-route-02, b3b2c65 |
+| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-02, m2l_top-route-02 |
+| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_tile-route-02 |
+| Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-02 |
+| Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.6% final | m2l_tile-route-02 |
+| Top outline | two rows of four tiles about a spine | 521.9 x 187.9 µm, spine 58.3 µm | m2l_top-route-02 |
+| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band; 332 of 979 tracks open from the spine edge | m2l_tile-route-02 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-02 |
+| Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-02 |
+| Static IR drop, top | 2% | 3.99% VDD, 3.63% VSS, at the SRAM u_copy2 (3 mW each SRAM) | m2l_top-route-02 |
+| Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-02 |
+| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 75.9% (51,443 logic cells) | m2l_top-route-02 |
+| Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-02 |
+| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops flush in the final netlist; top 9 chains | m2l_tile-route-02, m2l_top-route-02 |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-02 |
 
 ## What is needed
 
@@ -57,11 +64,26 @@ The flow is driven by make, one stage a script under `flow/`, each saving a chec
 under `build/LEVEL/`. A stage runs again when the content of its inputs or settings
 changes.
 
-    make tile-place         # synthesis, floorplan, scan swap, power grid, placement
-    make tile-report        # timing at SS and FF, cells by unit, global-route congestion
-    make tile-views         # LEF abstract and timing views for the top
-    make top-place          # the top, with the tile's views
-    make LEVEL=m2l_tile checks
+    make tile-place THREADS=8     # synthesis, floorplan, scan swap, power grid, placement
+    make tile-global_route        # scan stitching, clock tree, repair, global routing
+    make tile-gds tile-views      # detailed routing, fill, GDS, SPEF and the views for the top
+    make top-gds                  # the top, with the tile's views, to GDS
+    make LEVEL=m2l_top bumps      # the top's bump sites for the IR run
+    make LEVEL=m2l_tile handoff   # GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
+    make LEVEL=m2l_tile own-checks
+    make signoff THREADS=8        # both levels from a clean checkout, sign-off and own checks
+
+The stages after placement are `6_scan_stitch`, `7_cts`, `8_repair`, `9_global_route`,
+`10_route` and `11_final`, each a script under `flow/` that saves its checkpoint. Runs
+repeat exactly only at the same `THREADS`; the recorded runs used 8.
+
+The project's own checks, which `make own-checks` runs on a level's final layout, cover
+what the sign-off command does not measure: utilization, channels, pin sides and macro
+orientation (`scripts/check_floorplan.tcl`, `check_macros.tcl`), the SLVT and RVT shares
+(`check_vt.tcl`), the tile's free M6 band (`check_band.tcl`), clock skew and insertion
+delay (`check_clock_tree.tcl`), the four-state reset simulation and the scan flush
+(`tests/gatesim/`). `scripts/flat_sta.sh` times both levels flat in `sta` from the two
+sign-off runs' netlists and SPEF files, each corner in its own session.
 
 `bash tests/run_bench.sh` runs the testbench alone, and `tests/unit/` holds the unit
 tests.
@@ -77,14 +99,21 @@ tests.
 ## Closed and open
 
 Closed: the specification, interface and review documents; the bit-exact reference model
-and its float64 check; the full RTL at `LANES = 4`; the self-checking testbench (11 runs,
-all passing) with mutants in CI; constraints by mode; the flow through placement at both
-levels with its checks.
+and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4`; the
+self-checking testbench (12 runs, all passing) with mutants and coverage in CI; constraints
+by mode; the flow to GDS at both levels; the tile through a whole sign-off run; the
+project's own checks on the final tile.
 
-Open, each with its figure in `signoff/pending`: everything after placement (hold
-repair, scan stitching, clock trees, routing, GDS and every sign-off check on layout,
-IR drop with each tile's load at the top); the engine's 296,524 placed cells against
-about 225,000. Both levels route globally without overflow at placement.
+Open, each with its figure in `signoff/pending`:
+
+- The top must be built again with the final tile's views, and then run through sign-off,
+  the own checks and flat timing. Its first pass (m2l_top-route-02) met setup and left
+  hold at FF 1.5 ps short at six inputs, 139 ps of slew at 44 `ring_clk` pins, an IR drop
+  of 3.99% against 2% at the register files, and the raw `rst_n` reaching 145 drain-merge
+  registers through the `loc_tvalid` port gate, which needs an RTL change.
+- The top's `clk` skew, 171 ps at SS after the tree, against the own check's 60 ps.
+- `make signoff` from a clean checkout has not been run.
+- The engine's 303,483 logic cells against about 225,000.
 
 The specification's limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
 `set_max_delay` may exceed 1 ns. The reset pin is therefore timed as a `ring_clk` input,
@@ -107,3 +136,15 @@ every bench run, and no port or register behaviour can show them:
   write and its first element; the schedule never lets any of these show at the ports;
 - the drain order of local 14 within its group, which only an RTL assertion checks and the
   mutant runs leave out.
+
+Known weaknesses of the project's own checks:
+
+- the scan flush cannot see two flops swapped within a chain, and the four-state reset run
+  treats data buses as unknown except while their valid is high;
+- in `shift`, OpenSTA passes no edge through a clock gate whose SE is held at 1, so the
+  flat timing run leaves about 20,000 gated registers untimed in that mode and reports
+  them as a count;
+- the own clock-tree check judges each SRAM's lead at FF only, and the tiles' alignment
+  against the whole spine's mean, while the flow balances each column on its own;
+- two branches can't be reached from the ports (`m2l_tile_schedule.sv` lines 48 and 49,
+  and the ring node's ignore arm at line 76), so coverage stays below 100% there.

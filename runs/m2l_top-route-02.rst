@@ -27,8 +27,9 @@ Sign-off, beside the rows still pending from placement:
                      fail unlisted/func: 10 crossings with no [[crossing]] entry: u_ring_node.access_write_reg
                      (ring_clk) to u_top_registers.hold_reg (clk), ...
 
-Setup is met in both modes at every corner, by 98.1 ps at SS. The misses, and what they
-need:
+Setup is met in both modes at every corner, by 5.8 ps at SS. Drc has no marker beyond the
+stock blocks' rules, and lvs, routing, equiv, rtl, gatesim and mutants pass. The misses,
+and what they need:
 
 * Hold at FF misses by 1.5 ps at six ``mom_tdata`` input registers. The flow repairs hold
   with 10 ps of margin at the tile but 5 ps at the top.
@@ -48,5 +49,21 @@ the tiles simulated from the first routed tile's netlist, whose chain 0 is 24 fl
 than the chain file's. The clock-tree check could not read the SPEF of the SRAM clock nets,
 whose names held slashes; the flow now names them without. Flat timing was not run,
 because this top and the final tile do not form a matching pair.
+
+=============================  ==================
+figure                         m2l_top-route-02
+=============================  ==================
+SS setup WNS                   +5.8 ps (func)
+FF hold WNS                    -1.5 ps (6 endpoints)
+clock latency / skew           591 ps / 103 ps
+standard cells (placed)        51,443
+utilization (cells and macros) 78.4%
+router violations              0
+drc markers beyond stock       0 (104,816 stock markers)
+power at TT (workload)         92.0 mW
+IR drop, VDD                   3.99%
+sign-off                       FAIL: open crossings, ir, slack, clocks,
+                               levels, record
+=============================  ==================
 
 Timing rests on typical-only SRAM views, so every top timing figure is an estimate.

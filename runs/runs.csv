@@ -9,4 +9,4 @@ m2l_top-place-04,m2l_top,place,0.5,0.0,-10.2,0 after 5 iterations,not routed,695
 m2l_tile-route-01,m2l_tile,routed (sign-off run),-19.5,-194.3,-16.7,0,0,4446.0,32529,cf5320b
 m2l_tile-route-02,m2l_tile,routed (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,d6f8826
 m2l_top-route-01,m2l_top,global route (stopped in detailed routing),-115.6,not run,3.0,0,not routed,not run,not run,cf5320b
-m2l_top-route-02,m2l_top,routed (sign-off run),98.1,0.0,-1.5,0,not finished,not recorded,51443,b3b2c65
+m2l_top-route-02,m2l_top,routed (sign-off run),5.8,0.0,-1.5,0,0,7421.8,51443,b3b2c65

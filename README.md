@@ -27,7 +27,7 @@ are typical only, so every top timing figure is an estimate.
 |---|---|---|---|
 | `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-02, d6f8826 |
 | Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-02, d6f8826 |
-| `clk` setup at SS, top | WNS ≥ 0 | +98.1 ps, TNS 0, both modes | m2l_top-route-02, b3b2c65 |
+| `clk` setup at SS, top | WNS ≥ 0 | +5.8 ps, TNS 0, both modes | m2l_top-route-02, b3b2c65 |
 | Hold at FF, top | ≥ 0 | -1.5 ps, 6 endpoints (`mom_tdata` inputs) | m2l_top-route-02, b3b2c65 |
 | `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-02, m2l_top-route-02 |
 | Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_tile-route-02 |
@@ -111,7 +111,8 @@ Open, each with its figure in `signoff/pending`:
   hold at FF 1.5 ps short at six inputs, 139 ps of slew at 44 `ring_clk` pins, an IR drop
   of 3.99% against 2% at the register files, and the raw `rst_n` reaching 145 drain-merge
   registers through the `loc_tvalid` port gate, which needs an RTL change.
-- The top's `clk` skew, 171 ps at SS after the tree, against the own check's 60 ps.
+- The top's `clk` skew, 103 ps in its sign-off run (171 ps at SS right after the tree),
+  against the own check's 60 ps.
 - `make signoff` from a clean checkout has not been run.
 - The engine's 303,483 logic cells against about 225,000.
 

@@ -4,13 +4,17 @@
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(PDN_STRAP_PITCH) -offset 0.300
+# The M5 straps as wide and dense as the tile's, because the spine's SRAMs and logic drew
+# 2.5% through the narrow ones
+add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
+  -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch [expr {2 * $::env(PDN_STRAP_PITCH)}] -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M5}
+# Stack one cut wide from the rails to the M5 straps, as in the tile
+add_pdn_connect -grid core -layers {M2 M5} -max_columns 1
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Space the cuts above M6, because the default via arrays break the cut spacing rules there

@@ -135,6 +135,69 @@ clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_B
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repeat the ring tree's long leaf wires. The tree builder spans the whole die for the few
+# ring registers, and it left a leaf buffer about 100 um from its registers at the west edge,
+# whose clock pins then saw 139 ps of slew at TT. A leaf net whose registers lie farther
+# than CTS_LEAF_REACH from its driver gets repeaters along the way and one among its
+# registers.
+set leaf_buffer [$db findMaster $::env(CTS_LEAF_BUFFER)]
+set reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
+set long_leaves {}
+foreach net [$block getNets] {
+  if {![string match $::env(CTS_LEAF_NETS) [$net getName]]} {
+    continue
+  }
+  set driver ""
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend registers $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $registers]} {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set far 0
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $registers {
+    lassign [$iterm getAvgXY] found x y
+    set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  if {$far > $reach} {
+    lappend long_leaves [list $net $driver_x $driver_y [expr {$sum_x / [llength $registers]}] \
+      [expr {$sum_y / [llength $registers]}] $registers]
+  }
+}
+foreach leaf $long_leaves {
+  lassign $leaf net driver_x driver_y centre_x centre_y registers
+  set span [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+  set count [expr {max(1, int(ceil($span / $reach)))}]
+  set input $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {($driver_x + ($centre_x - $driver_x) * $index / double($count)) / $dbu}]
+    set y [expr {($driver_y + ($centre_y - $driver_y) * $index / double($count)) / $dbu}]
+    set name [$net getName]_leaf$index
+    set output [odb::dbNet_create $block ${name}_net]
+    add_buffer $name $leaf_buffer $x $y $input $output
+    set input $output
+  }
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  puts [format "cts: %s: %d registers centred %.1f um from the driver, %d repeaters" [$net getName] \
+    [llength $registers] [expr {$span / $dbu}] $count]
+}
+if {[llength $long_leaves]} {
+  estimate_parasitics -placement
+}
+
 # Return the mean clock arrival of a pin at each corner, in ps
 proc arrival {pin} {
   sta::worst_slack_cmd max

@@ -171,6 +171,9 @@ module m2l_top
   assign rec_ready = rec_ready_q & rst_n;
 
   // Local stream pins
+  // The merge counts a word taken from the ungated valid, so that the raw rst_n reaches only
+  // this port gate. A word that it drops while rst_n is low goes with the rest of the state
+  // when the synchronized reset follows.
   assign loc_tvalid = loc_valid & rst_n;
 
   // Sequencer
@@ -278,7 +281,7 @@ module m2l_top
     .loc_last      (loc_tlast),
     .loc_tile      (loc_tid),
     .loc_local     (loc_tuser),
-    .loc_taken     (loc_tvalid & loc_tready),
+    .loc_taken     (loc_valid & loc_tready),
     .group_drained (group_drained)
   );
 

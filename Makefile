@@ -263,15 +263,22 @@ own-checks: $(BUILD_DIR)/11_final.odb
 	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_band.tcl)),true)
 	@failed=$$(cat $(OWN_DIR)/*.verdict | grep -c FAIL || true); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
 
-# Every level from a clean checkout to GDS, then the sign-off runs and the own checks
+# Every level from a clean checkout to GDS, then the sign-off runs and the own checks. The
+# tile's sign-off run goes alongside the top's flow, and the top's bump sites are drawn
+# again from its grid before its run.
 .PHONY: signoff
 SIGNOFF_JOBS ?= 8
+TILE_SIGNOFF_JOBS ?= 4
 signoff:
 	$(MAKE) --no-print-directory LEVEL=m2l_tile handoff
-	$(MAKE) --no-print-directory LEVEL=m2l_top handoff
+	@mkdir -p build/logs
 	status=0; \
-	signoff run signoff/m2l_tile.toml -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/m2l_top.toml -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/m2l_tile.toml -j $(TILE_SIGNOFF_JOBS) --record > build/logs/signoff_m2l_tile.log 2>&1 & \
+	tile_run=$$!; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top handoff bumps || status=1; \
+	wait $$tile_run || status=1; \
+	tail -n 40 build/logs/signoff_m2l_tile.log; \
+	signoff run signoff/m2l_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_tile own-checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_top own-checks || status=1; \
 	bash scripts/flat_sta.sh || status=1; \

@@ -946,6 +946,9 @@ The raw resets are used only at port gates next to the pins. At the top
 stages are bounded by a ``set_max_delay`` of 1 ns. ``ring_rst_n`` is driven from the
 ring master's ``ring_clk`` domain like the other ring inputs, with their 4 ns budget, so
 its paths are timed to ``ring_clk``.
+The drain merge counts a word as taken from its own valid and ``loc_tready``, not from
+the gated ``loc_tvalid``, so that the raw pin reaches no register. A word that it counts
+while ``rst_n`` is low is lost with the rest of the merge's state two edges later.
 Because every level synchronizes for itself, two levels can leave reset one edge apart.
 This is harmless, because nothing passes between the levels in the first cycles after a
 release.
@@ -1289,3 +1292,7 @@ RTL freeze
 The RTL is frozen at commit ``ad7ffb4``, whose change came from the sign-off ``rtl``
 check on the first routed tile. After it, an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason.
+
+One change followed, at commit ``d3c747c``. The sign-off ``crossings`` check on the first
+routed top found the raw ``rst_n`` at 145 registers of the drain merge, through the
+``loc_tvalid`` port gate, so the merge now takes its word count from the ungated valid.

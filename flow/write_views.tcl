@@ -39,6 +39,13 @@ if {$corner ne "ss"} {
   exit
 }
 
+# The top's hand-off abstract blocks what it uses, and has no band
+if {![info exists ::env(VIEWS_BAND_LAYER)]} {
+  write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
+  puts "views: $build/views/$level.lef"
+  exit
+}
+
 # Cover every routing layer that the level uses, so that the top routes over none of it
 set die [$block getDieArea]
 foreach layer $::env(VIEWS_COVERED_LAYERS) {

@@ -9,7 +9,7 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width $::env(PDN_M5_WIDTH) -spacing 0.072 -pitch $::env(PDN_M5_PITCH) \
   -offset 0.300
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $::env(PDN_STRAP_PITCH) -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch [expr {2 * $::env(PDN_STRAP_PITCH)}] -offset 1.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.288 -pitch $::env(PDN_M7_PITCH) -offset 1.0
 add_pdn_stripe -grid core -layer M8 -width $::env(PDN_MESH_WIDTH) -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) -spacing 1.6 -pitch $::env(PDN_MESH_PITCH) -offset 2.0
 add_pdn_connect -grid core -layers {M1 M2}

@@ -136,10 +136,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repeat the ring tree's long leaf wires. The tree builder spans the whole die for the few
-# ring registers, and it left a leaf buffer about 100 um from its registers at the west edge,
-# whose clock pins then saw 139 ps of slew at TT. A leaf net whose registers lie farther
-# than CTS_LEAF_REACH from its driver gets repeaters along the way and one among its
-# registers.
+# ring registers, and it left leaf buffers about 100 um from their registers, whose clock
+# pins then saw 139 ps of slew at TT. The registers of a leaf net that reach farther than
+# CTS_LEAF_REACH from its driver are grouped by place, and each group that lies farther
+# gets repeaters along the way and one among its registers.
 set leaf_buffer [$db findMaster $::env(CTS_LEAF_BUFFER)]
 set reach [expr {$::env(CTS_LEAF_REACH) * $dbu}]
 set long_leaves {}
@@ -161,38 +161,71 @@ foreach net [$block getNets] {
   }
   lassign [$driver getAvgXY] found driver_x driver_y
   set far 0
-  set sum_x 0.0
-  set sum_y 0.0
   foreach iterm $registers {
     lassign [$iterm getAvgXY] found x y
     set far [expr {max($far, abs($x - $driver_x) + abs($y - $driver_y))}]
-    set sum_x [expr {$sum_x + $x}]
-    set sum_y [expr {$sum_y + $y}]
   }
   if {$far > $reach} {
-    lappend long_leaves [list $net $driver_x $driver_y [expr {$sum_x / [llength $registers]}] \
-      [expr {$sum_y / [llength $registers]}] $registers]
+    lappend long_leaves [list $net $driver_x $driver_y $registers]
   }
 }
+
 foreach leaf $long_leaves {
-  lassign $leaf net driver_x driver_y centre_x centre_y registers
-  set span [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
-  set count [expr {max(1, int(ceil($span / $reach)))}]
-  set input $net
-  for {set index 1} {$index <= $count} {incr index} {
-    set x [expr {($driver_x + ($centre_x - $driver_x) * $index / double($count)) / $dbu}]
-    set y [expr {($driver_y + ($centre_y - $driver_y) * $index / double($count)) / $dbu}]
-    set name [$net getName]_leaf$index
-    set output [odb::dbNet_create $block ${name}_net]
-    add_buffer $name $leaf_buffer $x $y $input $output
-    set input $output
-  }
+  lassign $leaf net driver_x driver_y registers
+
+  # Group the registers within half the reach of a group's first register
+  set groups {}
   foreach iterm $registers {
-    $iterm disconnect
-    $iterm connect $input
+    lassign [$iterm getAvgXY] found x y
+    set placed 0
+    for {set index 0} {$index < [llength $groups]} {incr index} {
+      lassign [lindex $groups $index] first_x first_y members
+      if {abs($x - $first_x) + abs($y - $first_y) <= $reach / 2} {
+        lset groups $index [list $first_x $first_y [concat $members [list $iterm]]]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
   }
-  puts [format "cts: %s: %d registers centred %.1f um from the driver, %d repeaters" [$net getName] \
-    [llength $registers] [expr {$span / $dbu}] $count]
+
+  # Repeat the wire to each distant group
+  set group_index 0
+  foreach group $groups {
+    incr group_index
+    lassign $group first_x first_y members
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $members {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_x [expr {$sum_x / [llength $members]}]
+    set centre_y [expr {$sum_y / [llength $members]}]
+    set span [expr {abs($centre_x - $driver_x) + abs($centre_y - $driver_y)}]
+    if {$span + $reach / 2 <= $reach} {
+      continue
+    }
+    set count [expr {max(1, int(ceil($span / $reach)))}]
+    set input $net
+    for {set index 1} {$index <= $count} {incr index} {
+      set x [expr {($driver_x + ($centre_x - $driver_x) * $index / double($count)) / $dbu}]
+      set y [expr {($driver_y + ($centre_y - $driver_y) * $index / double($count)) / $dbu}]
+      set name [$net getName]_leaf${group_index}_$index
+      set output [odb::dbNet_create $block ${name}_net]
+      add_buffer $name $leaf_buffer $x $y $input $output
+      set input $output
+    }
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $input
+    }
+    puts [format "cts: %s: %d registers centred %.1f um from the driver, %d repeaters" [$net getName] \
+      [llength $members] [expr {$span / $dbu}] $count]
+  }
 }
 if {[llength $long_leaves]} {
   estimate_parasitics -placement

@@ -134,8 +134,10 @@ module m2l_top
   );
 
   // Moment stream port registers
-  // A beat counts only if the pin showed ready, which falls with rst_n at once. Ready drops at
-  // the edge that takes mom_tlast, because the fill buffer is full from then on.
+  // A beat counts from the registered ready, not from the gated pin, so that the raw rst_n
+  // reaches only the port gates. A beat that counts while rst_n is low goes with the rest of
+  // the state when the synchronized reset follows. Ready drops at the edge that takes
+  // mom_tlast, because the fill buffer is full from then on.
   always_ff @(posedge clk) begin
     mom_data_q <= mom_tdata;
     mom_last_q <= mom_tlast;
@@ -146,8 +148,8 @@ module m2l_top
       mom_beat_q <= 1'b0;
       mom_ready_q <= 1'b0;
     end else begin
-      mom_beat_q <= mom_tvalid & mom_tready;
-      mom_ready_q <= mom_open & ~(mom_tvalid & mom_tready & mom_tlast);
+      mom_beat_q <= mom_tvalid & mom_ready_q;
+      mom_ready_q <= mom_open & ~(mom_tvalid & mom_ready_q & mom_tlast);
     end
   end
 
@@ -163,7 +165,7 @@ module m2l_top
       rec_beat_q <= 1'b0;
       rec_ready_q <= 1'b0;
     end else begin
-      rec_beat_q <= rec_valid & rec_ready;
+      rec_beat_q <= rec_valid & rec_ready_q;
       rec_ready_q <= rec_open;
     end
   end

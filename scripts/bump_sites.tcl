@@ -35,16 +35,25 @@ foreach {net shift} {VDD 0.0 VSS 0.5} {
     if {$x + 0.01 < $next} {
       continue
     }
+    # Feed every strap of the net that lies wholly under the pad
+    set covered {}
+    foreach strap $straps {
+      if {abs($strap - $x) <= $pad / 2 - $::env(PDN_MESH_WIDTH) / 2} {
+        lappend covered $strap
+      }
+    }
     set y [expr {[$core yMin] / double($dbu) + ($shift + 0.5) * $pitch}]
     while {$y < [$core yMax] / double($dbu)} {
-      foreach offset [list [expr {-$pad / 2 + 1}] 0 [expr {$pad / 2 - 1}]] {
-        lappend points [format {["%s", %.3f, %.3f]} $::env(POWER_BUMP_LAYER) $x [expr {$y + $offset}]]
+      foreach strap $covered {
+        foreach offset [list [expr {-$pad / 2 + 1}] 0 [expr {$pad / 2 - 1}]] {
+          lappend points [format {["%s", %.3f, %.3f]} $::env(POWER_BUMP_LAYER) $strap [expr {$y + $offset}]]
+        }
       }
       set y [expr {$y + $pitch}]
     }
     set next [expr {$x + $pitch}]
   }
-  puts [format "bump sites: %s %d bumps, %d points" $net [expr {[llength $points] / 3}] [llength $points]]
+  puts [format "bump sites: %s %d points" $net [llength $points]]
   lappend lines "sources.$net = \[[join $points {, }]\]"
 }
 set file [open $::env(POWER_BUMP_FILE) w]

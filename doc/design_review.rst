@@ -71,8 +71,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        half is reset.
      - Four-phase level handshakes whose idle state is the reset state of both halves.
        Accesses to ``clk``-domain registers during ``rst_n`` come back not taken.
-     - ``reset_compute``, ``reset_ring`` and ``ring`` runs. Sign-off crossings check
-       (not run yet)
+     - ``reset_compute``, ``reset_ring`` and ``ring`` runs. Sign-off crossings check,
+       passed at both levels (m2l_tile-route-03, m2l_top-route-04)
    * - R7
      - serious
      - ``rst_n`` falls while ``mom_tvalid`` is high, and the registered ``mom_tready``
@@ -91,7 +91,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - Global route of the placed top: no overflow over the tile bands in
        m2l_top-place-02, and none anywhere once the spine was raised to 58.32 µm
        (m2l_top-place-04). After the clock trees and repair, global routing has no
-       overflow and uses 18.7% of M6 (m2l_top-route-01)
+       overflow and uses 18.7% of M6 (m2l_top-route-01), and 16.3% of M6 in the top
+       built from a clean checkout (m2l_top-route-04)
    * - R9
      - serious
      - The lanes, about 1,450 µm², placed in the band (1,667 µm²) would sit at 87%
@@ -119,7 +120,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        synchronous reset never acts.
      - The clock-gate wrapper turns its clock on while its domain's reset is asserted.
      - ``reset_compute`` run. Four-state simulation after reset of the final tile
-       netlist, ``tests/gatesim/run_reset_xcheck.sh`` (m2l_tile-route-02)
+       netlist, ``tests/gatesim/run_reset_xcheck.sh`` (m2l_tile-route-02), and of the
+       final top netlist with the tiles' netlists (m2l_top-route-04)
    * - R13
      - minor
      - The bound first stated, 3,276 interactions, is wrong. A product is at most 2^46,
@@ -133,9 +135,9 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        repair.
      - Each SRAM is clocked about 30 ps ahead of its registers, and the top's budget
        keeps 2,500 cells for repair and scan.
-     - Top hold at FF after the clock tree: each SRAM is driven 26 to 52 ps ahead of
-       its registers at SS, and no SRAM input misses hold at FF. Six ``mom_tdata`` input
-       registers miss by up to 1.5 ps (m2l_top-route-02)
+     - Top hold at FF after the clock tree: each SRAM is driven 31 to 50 ps ahead of
+       its registers at SS, and no SRAM input misses hold at FF. One recurrence register
+       misses by 0.4 ps (m2l_top-route-04)
    * - R15
      - minor
      - The specification's cell settings, 52,000 and 34,000, are twice the estimates, so a
@@ -151,7 +153,8 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        only at the port AND gates. ``ring_rst_n`` is also timed to ``ring_clk`` as a
        ring input, so its assertion meets setup at the synchronizer.
      - ``reset_ring`` run. Sign-off crossings check of the reset scheme, passed on the
-       final tile (m2l_tile-route-02)
+       final tile (m2l_tile-route-02) and on the top once the merge and the moment and
+       record beats counted from their own registers (m2l_top-route-04)
    * - R17
      - serious
      - A configuration write that comes back not taken during a compute reset can
@@ -174,6 +177,10 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        tiles drawing nothing would pass.
      - Each tile's own workload power is applied at its M6 supply pins, and a run with
        a tile at zero load fails.
-     - Top IR run, which the sign-off command feeds at the bump sites with each tile's
-       own workload power: 3.99% on VDD against 2%, worst at an SRAM, so not yet met
-       (m2l_top-route-02). The run with a tile at zero load is not run yet
+     - Top IR run, which the sign-off command feeds at the bump sites and which loads
+       each tile copy with the power of the tile's own sign-off run (14.5 mW in
+       m2l_tile-route-03). The run of m2l_top-route-02 had no tile run beside it, so its
+       IR script gave every tile 0 W, and its ``levels`` check failed for that reason:
+       a top run with the tiles at zero load does not pass. With the tiles loaded, the
+       drop is 1.51% on VDD and 1.90% on VSS against 2%, worst at the tiles' pins
+       (m2l_top-route-04)

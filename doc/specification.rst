@@ -1098,6 +1098,9 @@ The top's ``clk`` trunk (``flow/7_cts_m2l_top.tcl``) is built as follows:
    arrival at the tile's registers, written beside each timing view in the same session.
 #. Each SRAM gets a clock buffer of its own, hung on the tree of the registers that drive
    its inputs, at the lowest level that leads those registers by at least 25 ps at SS.
+#. The ring registers of a ``ring_clk`` leaf that lie more than 50 µm from its buffer are
+   grouped by place, and each distant group gets repeaters of its own, because the tree
+   builder spans the whole die for the top's few ring registers.
 
 Power grid and IR drop
 ======================
@@ -1109,9 +1112,15 @@ tile's own workload power, from the tile's run on the sustained workload, at tha
 tile's M6 supply pins. A top IR run in which any tile draws no current is a failed run,
 because it would understate the drop in the straps and mesh that feed the tiles.
 
-The top is fed at bumps on its M9 mesh. Each rail's bumps lie on a 43.2 µm grid, every
-second M9 strap of that rail, and the two rails are staggered by half a pitch in both
-directions. Each bump is a 16 µm pad, which meets its strap at three points. The sites
+The top's grid has M5 straps of 0.312 µm every 2.7 µm, as the tile's, M6 straps every
+5.4 µm, M7 straps of 0.544 µm every 5.4 µm, and a mesh of 1.6 µm straps every 7.2 µm on M8
+and M9. M7 to M9 carry almost no signal wires. The tiles' eight loads, about 116 mW, come
+down this mesh to their M6 pins.
+
+The top is fed at bumps on its M9 mesh. Each rail's bumps lie on a 43.2 µm grid, on every
+sixth M9 strap of that rail, and the two rails are staggered by half a pitch in both
+directions. Each bump is a 16 µm pad, which meets every strap of its rail that lies wholly
+under it, each at three points. The sites
 are generated from the grid by ``scripts/bump_sites.tcl`` (``make LEVEL=m2l_top
 bumps``) into ``signoff/m2l_top.bumps.toml``, which the top's sign-off configuration
 includes.

@@ -10,12 +10,13 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-The design is **not signed off**. The tile has been through the whole flow to GDS and a
-whole sign-off run (m2l_tile-route-02). The top has been routed to GDS once and run
-through sign-off (m2l_top-route-02), but that top was built with the views of the first
-routed tile, whose outline was 4.75 µm wider than the final tile's, so it must be built
-again with the final tile's views. `make signoff` has not yet been run from a clean
-checkout.
+The design is **not signed off**. `make signoff` has been run from a clean checkout
+(runs m2l_tile-route-03 and m2l_top-route-04), and it ends with a failure. The tile ends
+SIGNOFF PASS and passes all its own checks. The top ends SIGNOFF FAIL on two small misses,
+now listed in `signoff/pending`: hold at FF is 0.4 ps short on one recurrence register,
+and one moment port register is clocked 52.1 ps early against the 50 ps port skew limit.
+Every other check of the top passed, crossings, IR, drc, lvs and levels included. Of the
+own checks, the top's clock skew and flat hold timing across both levels fail.
 
 ## Targets and results
 
@@ -25,24 +26,27 @@ are typical only, so every top timing figure is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-02, d6f8826 |
-| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-02, d6f8826 |
-| `clk` setup at SS, top | WNS ≥ 0 | +5.8 ps, TNS 0, both modes | m2l_top-route-02, b3b2c65 |
-| Hold at FF, top | ≥ 0 | -1.5 ps, 6 endpoints (`mom_tdata` inputs) | m2l_top-route-02, b3b2c65 |
-| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-02, m2l_top-route-02 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_tile-route-02 |
-| Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-02 |
-| Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.6% final | m2l_tile-route-02 |
-| Top outline | two rows of four tiles about a spine | 521.9 x 187.9 µm, spine 58.3 µm | m2l_top-route-02 |
-| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band; 332 of 979 tracks open from the spine edge | m2l_tile-route-02 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-02 |
-| Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-02 |
-| Static IR drop, top | 2% | 3.99% VDD, 3.63% VSS, at the SRAM u_copy2 (3 mW each SRAM) | m2l_top-route-02 |
-| Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-02 |
-| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 75.9% (51,443 logic cells) | m2l_top-route-02 |
-| Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-02 |
-| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops flush in the final netlist; top 9 chains | m2l_tile-route-02, m2l_top-route-02 |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-02 |
+| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-03, e303d08 |
+| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-03, e303d08 |
+| `clk` setup at SS, top | WNS ≥ 0 | +0.9 ps, TNS 0, both modes | m2l_top-route-04, e303d08 |
+| Hold at FF, top | ≥ 0 | -0.4 ps, 1 endpoint (a recurrence register), both modes | m2l_top-route-04, e303d08 |
+| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-03, m2l_top-route-04 |
+| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-04 |
+| Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-03 |
+| Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.9% final | m2l_tile-route-03 |
+| Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-04 |
+| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band, which is open up to 20.9 µm from the spine edge | m2l_tile-route-03 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-04 |
+| Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-03 |
+| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-04 |
+| Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-03 |
+| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.8% (51,698 placed cells) | m2l_top-route-04 |
+| Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-03 |
+| Clock skew, top | own check, 60 ps | **clk 100.7 ps, ring_clk 248.2 ps at SS**; clk insertion 600 ps at SS | m2l_top-route-04 |
+| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-03, m2l_top-route-04 |
+| Flat timing | setup and hold met across both levels | setup +0.9 ps at SS; **hold -25.5 ps at FF, 13 endpoints**, at the top's ring input registers | m2l_top-route-04 |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-03 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, clocks) | m2l_top-route-04 |
 
 ## What is needed
 
@@ -72,10 +76,13 @@ changes.
     make LEVEL=m2l_tile handoff   # GDS, LEF, Liberty, netlist, SPEF and SDC in build/handoff
     make LEVEL=m2l_tile own-checks
     make signoff THREADS=8        # both levels from a clean checkout, sign-off and own checks
+                                  # (the tile's sign-off run goes beside the top's flow,
+                                  # with TILE_SIGNOFF_JOBS=4; the top's with SIGNOFF_JOBS=8)
 
 The stages after placement are `6_scan_stitch`, `7_cts`, `8_repair`, `9_global_route`,
 `10_route` and `11_final`, each a script under `flow/` that saves its checkpoint. Runs
-repeat exactly only at the same `THREADS`; the recorded runs used 8.
+repeat exactly only at the same `THREADS`. The recorded top runs used 8; the tile of
+m2l_tile-route-03 used 6 and came out the same as its run on 8.
 
 The project's own checks, which `make own-checks` runs on a level's final layout, cover
 what the sign-off command does not measure: utilization, channels, pin sides and macro
@@ -99,22 +106,26 @@ tests.
 ## Closed and open
 
 Closed: the specification, interface and review documents; the bit-exact reference model
-and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4`; the
-self-checking testbench (12 runs, all passing) with mutants and coverage in CI; constraints
-by mode; the flow to GDS at both levels; the tile through a whole sign-off run; the
-project's own checks on the final tile.
+and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4` with two
+later changes that the top's crossings check called for (`d3c747c`, `9d12e3d`); the
+self-checking testbench (12 runs, all passing) with mutants and coverage in CI;
+constraints by mode; the flow to GDS at both levels; `make signoff` from a clean checkout,
+with the tile at SIGNOFF PASS and the top through every check; the project's own checks on
+both final levels.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top must be built again with the final tile's views, and then run through sign-off,
-  the own checks and flat timing. Its first pass (m2l_top-route-02) met setup and left
-  hold at FF 1.5 ps short at six inputs, 139 ps of slew at 44 `ring_clk` pins, an IR drop
-  of 3.99% against 2% at the register files, and the raw `rst_n` reaching 145 drain-merge
-  registers through the `loc_tvalid` port gate, which needs an RTL change.
-- The top's `clk` skew, 103 ps in its sign-off run (171 ps at SS right after the tree),
-  against the own check's 60 ps.
-- `make signoff` from a clean checkout has not been run.
-- The engine's 303,483 logic cells against about 225,000.
+- Top hold at FF, 0.4 ps short at one register, and one moment port register 52.1 ps
+  early against the 50 ps port skew limit. Both call for an ECO stage on the routed top,
+  which is not written yet.
+- The top's clock skew against the own check's 60 ps: 100.7 ps on `clk`, because the tree
+  builder does not balance the gated branches with the rest, and 248.2 ps on `ring_clk`,
+  whose tree spans the die for 66 registers.
+- Flat timing across both levels misses hold at FF by 25.5 ps at 13 endpoints. In a flat
+  view the ring input budgets count from the mean of every ring register, which the tiles'
+  400 dominate, and the top's ring input registers are clocked about 56 ps later. The
+  top's `ring_clk` tree has to be balanced with the tiles' ring registers.
+- The engine's 272,075 logic cells against about 225,000.
 
 The specification's limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
 `set_max_delay` may exceed 1 ns. The reset pin is therefore timed as a `ring_clk` input,

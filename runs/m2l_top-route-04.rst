@@ -28,7 +28,18 @@ slack after repair. Detailed routing converged to no violation in 51 minutes.
 Crossings, IR, drc (no marker beyond the stock blocks' rules), lvs, routing, levels,
 equiv, rtl, gatesim, mutants (90%) and coverage (99.9% of lines, 99.7% of branches) passed.
 The run says FAIL and not OPEN because the two misses had no row in the pending list when
-it started. Both are now listed.
+it started. With both listed (commit 13bb2ae), the same layout was run through sign-off
+once more (``--out build/signoff/m2l_top_open -j 6``), and that run ended
+``SIGNOFF OPEN m2l_top (not signed off): 27 passed; open: slack, clocks``, with the record
+check matching every figure that the first run had written.
+
+The own checks (``make LEVEL=m2l_top own-checks``): floorplan, macros, Vt shares (SLVT
+0.7%, RVT 75.8%), the four-state reset run and the flush of all 9 chains, with every tile
+simulated from its netlist, passed. The clock-tree check failed at SS, with 100.7 ps of
+``clk`` skew and 248.2 ps of ``ring_clk`` skew over the registers against 60 ps, and at
+FF. Flat timing (``scripts/flat_sta.sh``) met setup at SS (+0.9 ps) and missed hold at FF
+by 25.5 ps at 13 endpoints, the top's ring input registers, whose ``ring_clk`` comes about
+56 ps after the mean of all ring registers, which the tiles' 400 dominate.
 
 The IR run loaded each tile with its own run's 14.5 mW and each SRAM with 3 mW, and fed
 the grid at the bump sites of ``signoff/m2l_top.bumps.toml``. It read 1.51% on VDD and
@@ -51,7 +62,7 @@ cells of every level           not run             272,075
 utilization                    not run             78.8%
 router violations              0                   0
 drc markers beyond stock       not run             0
-sign-off                       stopped             FAIL: slack, clocks
+sign-off                       stopped             FAIL, then OPEN: slack, clocks
 =============================  ==================  ==================
 
 Timing rests on typical-only SRAM views, so every top timing figure is an estimate, and

@@ -10,13 +10,15 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-The design is **not signed off**. `make signoff` has been run from a clean checkout
-(runs m2l_tile-route-03 and m2l_top-route-04), and it ends with a failure. The tile ends
-SIGNOFF PASS and passes all its own checks. The top ends SIGNOFF FAIL on two small misses,
-now listed in `signoff/pending`: hold at FF is 0.4 ps short on one recurrence register,
-and one moment port register is clocked 52.1 ps early against the 50 ps port skew limit.
-Every other check of the top passed, crossings, IR, drc, lvs and levels included. Of the
-own checks, the top's clock skew and flat hold timing across both levels fail.
+The design is **not signed off**. `make signoff` has been run from a clean checkout (runs
+m2l_tile-route-03 and m2l_top-route-04), and it ends with a failure. The tile ends SIGNOFF
+PASS and passes all its own checks. The top ends SIGNOFF FAIL on two small misses, which
+had no pending row when the run started; with them listed, a second run of the same layout
+ends SIGNOFF OPEN (27 passed; open: slack, clocks): hold at FF is 0.4 ps short on one
+recurrence register, and one moment port register is clocked 52.1 ps early against the 50
+ps port skew limit. Every other check of the top passed, crossings, IR, drc, lvs and
+levels included. Of the own checks, the top's clock skew and flat hold timing across both
+levels fail.
 
 ## Targets and results
 
@@ -46,7 +48,7 @@ are typical only, so every top timing figure is an estimate.
 | Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-03, m2l_top-route-04 |
 | Flat timing | setup and hold met across both levels | setup +0.9 ps at SS; **hold -25.5 ps at FF, 13 endpoints**, at the top's ring input registers | m2l_top-route-04 |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-03 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF FAIL** (slack, clocks) | m2l_top-route-04 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (slack, clocks), FAIL before they were listed | m2l_top-route-04 |
 
 ## What is needed
 

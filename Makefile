@@ -47,7 +47,7 @@ clean-top:
 	rm -rf build/m2l_top
 
 # Stage targets of one level
-.PHONY: synth floorplan scan_swap pdn place stitch cts repair global_route route final gds spef views report image checks
+.PHONY: synth floorplan scan_swap pdn place stitch cts repair global_route route final eco gds spef views report image checks
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 scan_swap: $(BUILD_DIR)/3_scan_swap.odb
@@ -59,8 +59,9 @@ repair: $(BUILD_DIR)/8_repair.odb
 global_route: $(BUILD_DIR)/9_global_route.odb
 route: $(BUILD_DIR)/10_route.odb
 final: $(BUILD_DIR)/11_final.odb
-gds: $(BUILD_DIR)/11_final.gds
-spef: $(BUILD_DIR)/11_final.spef
+eco: $(BUILD_DIR)/12_eco.odb
+gds: $(BUILD_DIR)/$(FINAL_STAGE).gds
+spef: $(BUILD_DIR)/$(FINAL_STAGE).spef
 views: $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_tt.lib
 report: $(BUILD_DIR)/reports/5_place_timing.rpt
 image: runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png
@@ -174,13 +175,20 @@ $(BUILD_DIR)/11_final.hash: $(BUILD_DIR)/10_route.odb FORCE
 $(BUILD_DIR)/11_final.odb: $(BUILD_DIR)/11_final.hash
 	$(call run_stage,11_final,$(call openroad,flow/11_final.tcl))
 
-# GDS, with each cell's layout merged in
-$(BUILD_DIR)/11_final.gds: $(BUILD_DIR)/11_final.odb flow/write_gds.sh $(LEVEL_GDS)
-	$(call run_stage,11_final_gds,GDS_FILES="$(CELL_GDS) $(LEVEL_GDS)" bash flow/write_gds.sh)
+# Timing ECO on the routed layout, where the level's last stage is 12_eco
+$(BUILD_DIR)/12_eco.hash: $(BUILD_DIR)/11_final.odb $(BUILD_DIR)/11_final.spef FORCE
+	@$(call stamp,ECO,flow/12_eco.tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL))
 
-# Extracted parasitics for hand-off
-$(BUILD_DIR)/11_final.spef: $(BUILD_DIR)/11_final.odb flow/write_spef.tcl
-	$(call run_stage,11_final_spef,$(call openroad,flow/write_spef.tcl))
+$(BUILD_DIR)/12_eco.odb: $(BUILD_DIR)/12_eco.hash
+	$(call run_stage,12_eco,$(call openroad,flow/12_eco.tcl))
+
+# GDS, with each cell's layout merged in
+$(BUILD_DIR)/$(FINAL_STAGE).gds: $(BUILD_DIR)/$(FINAL_STAGE).odb flow/write_gds.sh $(LEVEL_GDS)
+	$(call run_stage,$(FINAL_STAGE)_gds,GDS_FILES="$(CELL_GDS) $(LEVEL_GDS)" bash flow/write_gds.sh)
+
+# Extracted parasitics, for hand-off and for the ECO
+$(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb flow/write_spef.tcl
+	$(call run_stage,$*_spef,SPEF_STAGE=$* $(call openroad,flow/write_spef.tcl))
 
 # Timing reports at both corners
 $(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_timing.tcl
@@ -188,13 +196,13 @@ $(BUILD_DIR)/reports/5_place_timing.rpt: $(BUILD_DIR)/5_place.odb flow/report_ti
 
 # Layout pictures, placed and final
 IMAGE_STAGE_place := 5_place
-IMAGE_STAGE_final := 11_final
+IMAGE_STAGE_final := $(FINAL_STAGE)
 runs/$(LEVEL)_place.png runs/$(LEVEL)_final.png: runs/$(LEVEL)_%.png: $(BUILD_DIR)/$$(IMAGE_STAGE_$$*).odb flow/save_image.tcl
 	$(call run_stage,$*_image,IMAGE_STAGE=$(IMAGE_STAGE_$*) IMAGE_FILE=$(BUILD_DIR)/$*_full.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
 	magick $(BUILD_DIR)/$*_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
 
 # Abstract and timing views, one corner a session
-$(BUILD_DIR)/views.hash: $(BUILD_DIR)/$(VIEWS_STAGE).odb $(if $(filter 11_final,$(VIEWS_STAGE)),$(BUILD_DIR)/11_final.spef) FORCE
+$(BUILD_DIR)/views.hash: $(BUILD_DIR)/$(VIEWS_STAGE).odb $(if $(filter $(FINAL_STAGE),$(VIEWS_STAGE)),$(BUILD_DIR)/$(FINAL_STAGE).spef) FORCE
 	@$(call stamp,VIEWS,flow/write_views.tcl $(SESSION_FILES) $(VIEWS_SDC))
 
 $(BUILD_DIR)/views/$(LEVEL).lef: $(BUILD_DIR)/views.hash
@@ -236,11 +244,11 @@ bumps: $(BUILD_DIR)/4_pdn.odb
 # Hand-off views of one level: GDS, LEF, Liberty, netlist, SPEF and SDC
 .PHONY: handoff
 HANDOFF_DIR := build/handoff/$(LEVEL)
-handoff: $(BUILD_DIR)/11_final.gds $(BUILD_DIR)/11_final.spef views
+handoff: $(BUILD_DIR)/$(FINAL_STAGE).gds $(BUILD_DIR)/$(FINAL_STAGE).spef views
 	@mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD_DIR)/11_final.gds $(HANDOFF_DIR)/$(LEVEL).gds
-	cp $(BUILD_DIR)/11_final.v $(HANDOFF_DIR)/$(LEVEL).v
-	cp $(BUILD_DIR)/11_final.spef $(HANDOFF_DIR)/$(LEVEL).spef
+	cp $(BUILD_DIR)/$(FINAL_STAGE).gds $(HANDOFF_DIR)/$(LEVEL).gds
+	cp $(BUILD_DIR)/$(FINAL_STAGE).v $(HANDOFF_DIR)/$(LEVEL).v
+	cp $(BUILD_DIR)/$(FINAL_STAGE).spef $(HANDOFF_DIR)/$(LEVEL).spef
 	cp $(BUILD_DIR)/views/$(LEVEL).lef $(BUILD_DIR)/views/$(LEVEL)_*.lib $(HANDOFF_DIR)/
 	cp $(FUNC_SDC) $(SHIFT_SDC) $(HANDOFF_DIR)/
 	@echo "[$(LEVEL)] hand-off views in $(HANDOFF_DIR)"
@@ -251,16 +259,16 @@ OWN_DIR := build/own_checks/$(LEVEL)
 own_check = mkdir -p $(OWN_DIR); if $(2) > $(OWN_DIR)/$(1).log 2>&1; then echo PASS > $(OWN_DIR)/$(1).verdict; \
   else echo FAIL > $(OWN_DIR)/$(1).verdict; tail -n 5 $(OWN_DIR)/$(1).log; fi; \
   echo "[$(LEVEL)] $(1): $$(cat $(OWN_DIR)/$(1).verdict)"
-own-checks: $(BUILD_DIR)/11_final.odb
+own-checks: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	@rm -f $(OWN_DIR)/*.verdict
-	@$(call own_check,floorplan,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_floorplan.tcl))
-	@$(call own_check,macros,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_macros.tcl))
-	@$(call own_check,vt_mix,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_vt.tcl))
-	@$(call own_check,clock_tree_ss,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
-	@$(call own_check,clock_tree_ff,CHECK_DB=$(BUILD_DIR)/11_final.odb CHECK_SPEF=$(BUILD_DIR)/11_final.spef CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
-	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
-	@$(call own_check,scan_flush,FLUSH_TILES=all bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/11_final.v $(BUILD_DIR)/scan_chains.tsv)
-	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/11_final.odb $(call openroad,scripts/check_band.tcl)),true)
+	@$(call own_check,floorplan,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_floorplan.tcl))
+	@$(call own_check,macros,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_macros.tcl))
+	@$(call own_check,vt_mix,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_vt.tcl))
+	@$(call own_check,clock_tree_ss,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE).spef CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,clock_tree_ff,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE).spef CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL) $(BUILD_DIR)/$(FINAL_STAGE).v $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
+	@$(call own_check,scan_flush,FLUSH_TILES=all bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/scan_chains.tsv $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
+	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_band.tcl)),true)
 	@failed=$$(cat $(OWN_DIR)/*.verdict | grep -c FAIL || true); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
 
 # Every level from a clean checkout to GDS, then the sign-off runs and the own checks. The

@@ -1075,8 +1075,10 @@ registers are clocked together. Each SRAM's clock pin is driven about 30 ps ahea
 the registers beside it, for hold at the fast corner (see Sizes and margins). The SRAM
 offset is set by the clock tree, not by the RTL.
 
-``ring_clk`` has its own small tree to the ring registers of the top and the tiles.
-The two clocks are asynchronous, and every path between them passes through
+``ring_clk`` has its own trunk to the ring registers of the top and the tiles. It runs
+from the pin to the middle of the spine and out to both ends, because the top's ring
+registers sit at the west and east ends, and its branches are delayed until every ring
+register is clocked with the latest one. The two clocks are asynchronous, and every path between them passes through
 ``m2l_sync`` or a handshake and is bounded by a ``set_max_delay`` in the constraints.
 
 The tile's trees are built by the tree builder with ``BUFx12`` at the root and ``BUFx4``
@@ -1091,16 +1093,45 @@ The top's ``clk`` trunk (``flow/7_cts_m2l_top.tcl``) is built as follows:
    from the root.
 #. Each tap drives a buffer beside the ``clk`` pin of each of its two tiles, and a spine
    net that carries the column's registers and clock gates. The tree builder then
-   builds a tree below each spine net, below each clock gate, and on ``ring_clk``.
+   builds a tree below each spine net and below each clock gate.
 #. Delay buffers are inserted ahead of each spine net until the column's spine
    registers are clocked, at SS, within 10 ps of the tile registers, which is the tile
    pin's arrival plus the tile's insertion delay. The insertion delay is the mean clock
    arrival at the tile's registers, written beside each timing view in the same session.
+#. Delay buffers are then inserted ahead of the taps of the earlier columns, one for each
+   25 ps that a column's registers run ahead of the latest column.
 #. Each SRAM gets a clock buffer of its own, hung on the tree of the registers that drive
    its inputs, at the lowest level that leads those registers by at least 25 ps at SS.
-#. The ring registers of a ``ring_clk`` leaf that lie more than 50 µm from its buffer are
-   grouped by place, and each distant group gets repeaters of its own, because the tree
-   builder spans the whole die for the top's few ring registers.
+
+The top's ``ring_clk`` trunk is built in the same script:
+
+#. Repeaters every 65 µm carry the clock from the pin to the middle of the spine, and an
+   arm of equally spaced repeaters runs from there to each end of the ring's loads.
+#. Each tile's ``ring_clk`` pin is driven by a buffer of its own from the nearest arm
+   repeater, and the registers near each arm repeater get a net of their own, driven
+   from their middle, below which the tree builder builds a tree.
+#. Each branch is delayed, one delay buffer for each 25 ps, until its registers are
+   clocked with the latest branch at SS. A tile's registers are its pin's arrival plus
+   its own ``ring_clk`` insertion delay, written beside its timing view.
+#. A ring leaf whose registers lie more than 50 µm from its buffer gets repeaters of its
+   own, one for each distant group of registers.
+
+The routed top then goes through a timing ECO (``flow/12_eco.tcl``), whose result is the
+top's final layout. The ECO only swaps logic cells between the LVT, RVT and SLVT flavors,
+which share their outlines and pins, so that no cell moves and no wire changes. On the
+extracted layout it takes three steps:
+
+#. The leaf clock buffer of each port register that runs more than 45 ps ahead of the
+   mean clock arrival, at either corner, is swapped to a slower flavor, inside the 50 ps
+   that sign-off allows.
+#. Every logic cell on a path that misses setup at SS is swapped to the next faster
+   flavor, where its hold slack keeps at least 10 ps.
+#. On each path whose hold slack at FF is under 1 ps, the logic cell nearest the
+   endpoint whose setup slack keeps at least 30 ps is swapped to the next slower flavor.
+
+Registers and clock gates keep their flavor. The detailed router was tried for an ECO that
+adds cells, and on the routed top it took the existing wires for about 450,000 violations
+in its first pass, so the ECO adds none.
 
 Power grid and IR drop
 ======================
@@ -1266,7 +1297,7 @@ Port budgets
      - about 490 ps
    * - Interaction link, both directions
      - 400 ps
-     - about 540 ps
+     - about 545 ps
    * - Local stream, both directions
      - 500 ps
      - about 445 ps
@@ -1275,7 +1306,7 @@ Port budgets
      - about 5.4 ns of 10 ns
    * - Other ports in ``func``
      - 400 ps
-     - about 540 ps
+     - about 545 ps
 
 The inside figure is the period less the external delay, the setup uncertainty and a
 5% derate. Every port is registered next to its pin, so each of these paths is one pin,

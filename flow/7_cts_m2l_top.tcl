@@ -1,5 +1,5 @@
-# Top trees: a clk trunk along the spine with a tap at each tile column, and ring_clk by
-# the tree builder
+# Top trees: a clk trunk along the spine with a tap at each tile column, and a ring_clk
+# trunk from the middle of the die to both ends
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -54,22 +54,28 @@ foreach iterm [$clk_net getITerms] {
 }
 puts "cts: clk reaches [llength $sinks] registers and gates, [llength $tile_pins] tiles and [llength $sram_pins] SRAMs"
 
-# Repeat the port's clock to the middle of the die along the spine
-set pin_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
-set x [expr {[$pin_box xMax] / double($dbu) + 2.0}]
+# Repeat a clock from its port to the middle of the die along the spine, and return the
+# root's net
+proc trunk_to_centre {clock prefix} {
+  set port [$::block findBTerm $clock]
+  set pin_box [[lindex [$port getBPins] 0] getBBox]
+  set x [expr {[$pin_box xMax] / double($::dbu) + 2.0}]
+  set input [$port getNet]
+  set index 0
+  while {$x < $::centre - $::step / 2} {
+    set output [odb::dbNet_create $::block ${prefix}_trunk_in${index}_net]
+    add_buffer ${prefix}_trunk_in$index $::trunk_buffer $x $::spine_y $input $output
+    set input $output
+    set x [expr {$x + $::step}]
+    incr index
+  }
+  set root [odb::dbNet_create $::block ${prefix}_trunk_root_net]
+  add_buffer ${prefix}_trunk_root $::trunk_buffer $::centre $::spine_y $input $root
+  return $root
+}
 set centre [expr {([lindex $columns 1] + [lindex $columns 2]) / 2.0}]
 set step $::env(CTS_TRUNK_STEP)
-set input $clk_net
-set index 0
-while {$x < $centre - $step / 2} {
-  set output [odb::dbNet_create $block clk_trunk_in${index}_net]
-  add_buffer clk_trunk_in$index $trunk_buffer $x $spine_y $input $output
-  set input $output
-  set x [expr {$x + $step}]
-  incr index
-}
-set root_net [odb::dbNet_create $block clk_trunk_root_net]
-add_buffer clk_trunk_root $trunk_buffer $centre $spine_y $input $root_net
+set root_net [trunk_to_centre clk clk]
 
 # Split the trunk west and east, to a node between each pair of columns, then to the taps
 set taps {}
@@ -118,7 +124,98 @@ foreach iterm $sinks {
   $iterm connect [lindex $spine_nets $column]
 }
 
-# Build the trees below the spine nets, below every clock gate and on ring_clk
+# Take every ring_clk load off the port's net, the tiles' pins and the registers apart
+set ring_port [$block findBTerm ring_clk]
+set ring_tile_pins {}
+set ring_sinks {}
+foreach iterm [[$ring_port getNet] getITerms] {
+  if {[[[$iterm getInst] getMaster] getName] eq $::env(FLOORPLAN_TILE_MASTER)} {
+    lappend ring_tile_pins $iterm
+  } else {
+    lappend ring_sinks $iterm
+  }
+  $iterm disconnect
+}
+puts "cts: ring_clk reaches [llength $ring_sinks] registers and [llength $ring_tile_pins] tiles"
+
+# Repeat the ring clock to the middle of the die, as the ring registers sit at both ends
+set ring_root [trunk_to_centre ring_clk ring]
+
+# Run an arm to each end, with a node each step
+set west_end [expr {[$die xMax] / double($dbu)}]
+set east_end 0.0
+foreach iterm [concat $ring_sinks $ring_tile_pins] {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set west_end [expr {min($west_end, $pin_x / double($dbu))}]
+  set east_end [expr {max($east_end, $pin_x / double($dbu))}]
+}
+set ring_nodes [list [list $centre $ring_root]]
+foreach {side end direction} [list west $west_end -1 east $east_end 1] {
+  set input $ring_root
+  set span [expr {abs($end - $centre)}]
+  set count [expr {max(1, round($span / $step))}]
+  for {set index 1} {$index <= $count} {incr index} {
+    set x [expr {$centre + $direction * $span * $index / double($count)}]
+    set output [odb::dbNet_create $block ring_trunk_${side}${index}_net]
+    add_buffer ring_trunk_$side$index $trunk_buffer $x $spine_y $input $output
+    lappend ring_nodes [list $x $output]
+    set input $output
+  }
+}
+
+# Return the trunk node nearest a place
+proc nearest_node {nodes x} {
+  set best ""
+  foreach node $nodes {
+    if {$best eq "" || abs([lindex $node 0] - $x) < abs([lindex $best 0] - $x)} {
+      set best $node
+    }
+  }
+  return [lindex $best 1]
+}
+
+# Drive each tile's ring_clk pin from the nearest node, with a buffer beside the pin
+set ring_drivers {}
+foreach iterm $ring_tile_pins {
+  set name [[$iterm getInst] getName]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set net [odb::dbNet_create $block ring_clk_$name]
+  $iterm connect $net
+  add_buffer ring_drive_$name $trunk_buffer [expr {$pin_x / double($dbu)}] \
+    [expr {($pin_y / double($dbu) + $spine_y) / 2}] [nearest_node $ring_nodes [expr {$pin_x / double($dbu)}]] $net
+  dict set ring_drivers ring_drive_$name [list tile $name]
+}
+
+# Give the registers near each node a net of their own, driven from their middle
+set ring_groups {}
+foreach iterm $ring_sinks {
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  dict lappend ring_groups [nearest_node $ring_nodes [expr {$pin_x / double($dbu)}]] $iterm
+}
+set ring_leaf_nets {}
+set index 0
+dict for {node members} $ring_groups {
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $members {
+    lassign [$iterm getAvgXY] found pin_x pin_y
+    set sum_x [expr {$sum_x + $pin_x / double($dbu)}]
+    set sum_y [expr {$sum_y + $pin_y / double($dbu)}]
+  }
+  set net [odb::dbNet_create $block ring_clk_regs${index}_net]
+  foreach iterm $members {
+    $iterm connect $net
+  }
+  add_buffer ring_drive_regs$index $trunk_buffer [expr {$sum_x / [llength $members]}] \
+    [expr {$sum_y / [llength $members]}] $node $net
+  dict set ring_drivers ring_drive_regs$index [list registers [lmap iterm $members {
+    list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+  lappend ring_leaf_nets [$net getName]
+  puts "cts: ring_clk_regs${index}_net drives [llength $members] registers from [$node getName]"
+  incr index
+}
+
+# Build the trees below the spine nets, below every clock gate and below the ring's nodes
 set tree_nets [lmap net $spine_nets {$net getName}]
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
@@ -128,7 +225,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-lappend tree_nets [[[$block findBTerm ring_clk] getNet] getName]
+lappend tree_nets {*}$ring_leaf_nets
 puts "cts: building trees on [llength $tree_nets] nets"
 clock_tree_synthesis -clk_nets [join $tree_nets " "] -root_buf $::env(CTS_ROOT_BUFFER) \
   -buf_list $::env(CTS_BUFFERS) -sink_clustering_enable
@@ -232,13 +329,13 @@ if {[llength $long_leaves]} {
 }
 
 # Return the mean clock arrival of a pin at each corner, in ps
-proc arrival {pin} {
+proc arrival {pin {clock clk}} {
   sta::worst_slack_cmd max
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
-  if {![dict exists $times clk]} {
+  if {![dict exists $times $clock]} {
     return {}
   }
-  return [dict map {corner seconds} [dict get $times clk] {expr {$seconds * 1e12}}]
+  return [dict map {corner seconds} [dict get $times $clock] {expr {$seconds * 1e12}}]
 }
 
 # Return the mean arrival at a column's registers
@@ -281,6 +378,17 @@ set tile_insertion [string trim [read $file]]
 close $file
 puts [format "cts: tile insertion delay at ss %.1f ps" $tile_insertion]
 
+# Insert delay buffers ahead of a buffer's input, beside it
+proc delay_ahead {name count prefix} {
+  set inst [$::block findInst $name]
+  lassign [$inst getLocation] x y
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    insert_buffer -buffer_cell $::delay_buffer -net [[[$inst findITerm A] getNet] getName] \
+      -load_pins [list $name/A] -location [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] \
+      -buffer_name ${prefix}_$buffer
+  }
+}
+
 # Delay each column's spine net until its registers are clocked with the tiles' registers
 foreach column {0 1 2 3} {
   for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
@@ -308,14 +416,64 @@ foreach column {0 1 2 3} {
       set loads [list clk_drive_u_tile_n$column clk_drive_u_tile_s$column]
     }
     foreach load $loads {
-      set inst [$block findInst $load]
-      lassign [$inst getLocation] x y
-      for {set buffer 0} {$buffer < $count} {incr buffer} {
-        insert_buffer -buffer_cell $delay_buffer -net [[[$inst findITerm A] getNet] getName] \
-          -load_pins [list $load/A] -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-          -buffer_name clk_delay_${load}_${round}_$buffer
-      }
+      delay_ahead $load $count clk_delay_${load}_$round
     }
+  }
+}
+
+# Delay the earlier columns, at their taps, until every column is clocked with the latest
+set column_arrivals {}
+foreach column {0 1 2 3} {
+  dict set column_arrivals $column [column_arrival $column ss]
+}
+set latest [tcl::mathfunc::max {*}[dict values $column_arrivals]]
+foreach column {0 1 2 3} {
+  set count [expr {round(($latest - [dict get $column_arrivals $column]) / $::env(CTS_DELAY_STEP))}]
+  puts [format "cts: column %d at %.1f ps, %.1f ps before the latest, %d delay buffers" $column \
+    [dict get $column_arrivals $column] [expr {$latest - [dict get $column_arrivals $column]}] $count]
+  delay_ahead clk_tap$column $count clk_delay_clk_tap$column
+}
+estimate_parasitics -placement
+
+# Read the tiles' own ring_clk insertion delay at the slow corner
+set file [open $::env(TILE_DIR)/views/ring_clock_insertion_ss.txt r]
+set tile_ring_insertion [string trim [read $file]]
+close $file
+puts [format "cts: tile ring_clk insertion delay at ss %.1f ps" $tile_ring_insertion]
+
+# Return the ring_clk arrival behind a ring driver at the slow corner: the tile's registers
+# through its own insertion delay, or the mean over the driver's registers
+proc ring_arrival {driver} {
+  lassign [dict get $::ring_drivers $driver] kind loads
+  if {$kind eq "tile"} {
+    return [expr {[dict get [arrival $loads/ring_clk ring_clk] ss] + $::tile_ring_insertion}]
+  }
+  set total 0.0
+  foreach load $loads {
+    lassign $load name pin
+    set total [expr {$total + [dict get [arrival $name/$pin ring_clk] ss]}]
+  }
+  return [expr {$total / [llength $loads]}]
+}
+
+# Delay the ring's earlier branches until each is clocked with the latest
+for {set round 0} {$round < $::env(CTS_BALANCE_ROUNDS)} {incr round} {
+  estimate_parasitics -placement
+  set ring_arrivals {}
+  foreach driver [dict keys $ring_drivers] {
+    dict set ring_arrivals $driver [ring_arrival $driver]
+  }
+  set latest [tcl::mathfunc::max {*}[dict values $ring_arrivals]]
+  set inserted 0
+  dict for {driver time} $ring_arrivals {
+    set count [expr {round(($latest - $time) / $::env(CTS_DELAY_STEP))}]
+    puts [format "cts: ring round %d: %s at %.1f ps, %.1f ps before the latest" $round $driver $time \
+      [expr {$latest - $time}]]
+    delay_ahead $driver $count ring_delay_${driver}_$round
+    incr inserted $count
+  }
+  if {!$inserted} {
+    break
   }
 }
 

@@ -16,11 +16,11 @@ cp "$TECH_LEF" "$BUILD_DIR/klayout_tech.lef"
 # Merge the cells' layouts under the routed top cell
 GDS_ALLOW_EMPTY="$GDS_ALLOW_EMPTY" klayout -zz \
   -rd design_name="$LEVEL" \
-  -rd in_def="$BUILD_DIR/11_final.def" \
+  -rd in_def="$BUILD_DIR/$FINAL_STAGE.def" \
   -rd in_files="$GDS_FILES" \
   -rd seal_file="" \
-  -rd out_file="$BUILD_DIR/11_final.gds" \
+  -rd out_file="$BUILD_DIR/$FINAL_STAGE.gds" \
   -rd tech_file="$gds_dir/klayout.lyt" \
   -rd layer_map="" \
   -r "$FLOW_HOME/util/def2stream.py"
-echo "gds: $BUILD_DIR/11_final.gds"
+echo "gds: $BUILD_DIR/$FINAL_STAGE.gds"

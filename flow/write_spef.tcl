@@ -1,6 +1,6 @@
 # Extracted parasitics of the final layout
 
 source flow/load.tcl
-load_design $build/11_final.odb
+load_design $build/$::env(SPEF_STAGE).odb
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/11_final.spef
+write_spef $build/$::env(SPEF_STAGE).spef

@@ -29,12 +29,17 @@ file mkdir $build/views
 # Write the timing model
 write_timing_model -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 puts "views: $build/views/${level}_$corner.lib"
-# Record the clock's mean arrival at the registers, which the top drives each tile ahead by
+# Record each clock's mean arrival at the registers, which the top drives each tile ahead by
 set insertion [mean_clock_arrival clk]
 set file [open $build/views/clock_insertion_$corner.txt w]
 puts $file $insertion
 close $file
 puts [format "views: clk insertion delay at %s %.1f ps" $corner $insertion]
+set ring_insertion [mean_clock_arrival ring_clk]
+set file [open $build/views/ring_clock_insertion_$corner.txt w]
+puts $file $ring_insertion
+close $file
+puts [format "views: ring_clk insertion delay at %s %.1f ps" $corner $ring_insertion]
 if {$corner ne "ss"} {
   exit
 }

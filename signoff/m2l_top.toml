@@ -3,8 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/m2l_top/1_synth.v"
-odb = "build/m2l_top/11_final.odb"
-gds = "build/m2l_top/11_final.gds"
+odb = "build/m2l_top/12_eco.odb"
+gds = "build/m2l_top/12_eco.gds"
 
 [[mode]]
 name = "func"

@@ -72,7 +72,7 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
      - Four-phase level handshakes whose idle state is the reset state of both halves.
        Accesses to ``clk``-domain registers during ``rst_n`` come back not taken.
      - ``reset_compute``, ``reset_ring`` and ``ring`` runs. Sign-off crossings check,
-       passed at both levels (m2l_tile-route-03, m2l_top-route-04)
+       passed at both levels (m2l_tile-route-03, m2l_top-route-05)
    * - R7
      - serious
      - ``rst_n`` falls while ``mom_tvalid`` is high, and the registered ``mom_tready``
@@ -135,9 +135,9 @@ Each row names what covers it: testbench runs from ``design.json``, unit tests u
        repair.
      - Each SRAM is clocked about 30 ps ahead of its registers, and the top's budget
        keeps 2,500 cells for repair and scan.
-     - Top hold at FF after the clock tree: each SRAM is driven 31 to 50 ps ahead of
-       its registers at SS, and no SRAM input misses hold at FF. One recurrence register
-       misses by 0.4 ps (m2l_top-route-04)
+     - Top hold at FF after the clock tree: each SRAM is driven 37.7 to 59.3 ps ahead of
+       its registers at SS, no SRAM input misses hold at FF, and the top's hold at FF is
+       met by 5.3 ps (m2l_top-route-05)
    * - R15
      - minor
      - The specification's cell settings, 52,000 and 34,000, are twice the estimates, so a

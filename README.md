@@ -10,15 +10,13 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-The design is **not signed off**. `make signoff` has been run from a clean checkout (runs
-m2l_tile-route-03 and m2l_top-route-04), and it ends with a failure. The tile ends SIGNOFF
-PASS and passes all its own checks. The top ends SIGNOFF FAIL on two small misses, which
-had no pending row when the run started; with them listed, a second run of the same layout
-ends SIGNOFF OPEN (27 passed; open: slack, clocks): hold at FF is 0.4 ps short on one
-recurrence register, and one moment port register is clocked 52.1 ps early against the 50
-ps port skew limit. Every other check of the top passed, crossings, IR, drc, lvs and
-levels included. Of the own checks, the top's clock skew and flat hold timing across both
-levels fail.
+Both levels end SIGNOFF PASS. The tile passed in `make signoff` from a clean checkout
+(m2l_tile-route-03). The top passed in m2l_top-route-05, built with the flow of commit
+f6db10a from the clock tree of the clean-checkout build onwards: its `ring_clk` now has a
+trunk balanced with the tiles' ring registers, and a last stage swaps cells between Vt
+flavors on the routed layout. `make signoff` from a clean checkout has not been run again
+with this flow. Flat timing across both levels passes. Two targets stay open: the top's
+`clk` skew against the own check's 60 ps (91.0 ps at SS), and the engine's cell count.
 
 ## Targets and results
 
@@ -30,25 +28,26 @@ are typical only, so every top timing figure is an estimate.
 |---|---|---|---|
 | `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-03, e303d08 |
 | Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-03, e303d08 |
-| `clk` setup at SS, top | WNS ≥ 0 | +0.9 ps, TNS 0, both modes | m2l_top-route-04, e303d08 |
-| Hold at FF, top | ≥ 0 | -0.4 ps, 1 endpoint (a recurrence register), both modes | m2l_top-route-04, e303d08 |
-| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-03, m2l_top-route-04 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-04 |
+| `clk` setup at SS, top | WNS ≥ 0 | +1.7 ps, TNS 0, both modes | m2l_top-route-05, f6db10a |
+| Hold at FF, top | ≥ 0 | +5.3 ps (worst of every mode) | m2l_top-route-05, f6db10a |
+| Port registers' clock, top | within 50 ps of the mean | 45.8 ps at SS (`mom_data_q[50]`) | m2l_top-route-05, f6db10a |
+| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-03, m2l_top-route-05 |
+| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-05 |
 | Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-03 |
 | Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.9% final | m2l_tile-route-03 |
-| Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-04 |
+| Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-05 |
 | Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band, which is open up to 20.9 µm from the spine edge | m2l_tile-route-03 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-04 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-05 |
 | Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-03 |
-| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-04 |
+| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-05 |
 | Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-03 |
-| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.8% (51,698 placed cells) | m2l_top-route-04 |
+| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.7% (51,645 placed cells) | m2l_top-route-05 |
 | Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-03 |
-| Clock skew, top | own check, 60 ps | **clk 100.7 ps, ring_clk 248.2 ps at SS**; clk insertion 600 ps at SS | m2l_top-route-04 |
-| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-03, m2l_top-route-04 |
-| Flat timing | setup and hold met across both levels | setup +0.9 ps at SS; **hold -25.5 ps at FF, 13 endpoints**, at the top's ring input registers | m2l_top-route-04 |
+| Clock skew, top | own check, 60 ps | **clk 91.0 ps at SS**, 51.6 ps at FF; ring_clk 35.9 ps at SS; clk insertion 602 ps at SS | m2l_top-route-05 |
+| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-03, m2l_top-route-05 |
+| Flat timing | setup and hold met across both levels | setup +1.7 ps at SS, hold +3.5 ps at FF (+3.3 ps in `shift`) | m2l_top-route-05 |
 | Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-03 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF OPEN** (slack, clocks), FAIL before they were listed | m2l_top-route-04 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | m2l_top-route-05 |
 
 ## What is needed
 
@@ -82,7 +81,9 @@ changes.
                                   # with TILE_SIGNOFF_JOBS=4; the top's with SIGNOFF_JOBS=8)
 
 The stages after placement are `6_scan_stitch`, `7_cts`, `8_repair`, `9_global_route`,
-`10_route` and `11_final`, each a script under `flow/` that saves its checkpoint. Runs
+`10_route` and `11_final`, each a script under `flow/` that saves its checkpoint. The top
+has one more, `12_eco`, a timing ECO on the routed layout whose checkpoint is the top's
+final layout (`FINAL_STAGE` in `flow/m2l_top.cfg`). Runs
 repeat exactly only at the same `THREADS`. The recorded top runs used 8; the tile of
 m2l_tile-route-03 used 6 and came out the same as its run on 8.
 
@@ -111,23 +112,24 @@ Closed: the specification, interface and review documents; the bit-exact referen
 and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4` with two
 later changes that the top's crossings check called for (`d3c747c`, `9d12e3d`); the
 self-checking testbench (12 runs, all passing) with mutants and coverage in CI;
-constraints by mode; the flow to GDS at both levels; `make signoff` from a clean checkout,
-with the tile at SIGNOFF PASS and the top through every check; the project's own checks on
-both final levels.
+constraints by mode; the flow to GDS at both levels, with the top's ring trunk and its
+Vt-swap ECO stage; SIGNOFF PASS at both levels; flat timing across both levels; the
+project's own checks on both final levels, all passing but one.
 
 Open, each with its figure in `signoff/pending`:
 
-- Top hold at FF, 0.4 ps short at one register, and one moment port register 52.1 ps
-  early against the 50 ps port skew limit. Both call for an ECO stage on the routed top,
-  which is not written yet.
-- The top's clock skew against the own check's 60 ps: 100.7 ps on `clk`, because the tree
-  builder does not balance the gated branches with the rest, and 248.2 ps on `ring_clk`,
-  whose tree spans the die for 66 registers.
-- Flat timing across both levels misses hold at FF by 25.5 ps at 13 endpoints. In a flat
-  view the ring input budgets count from the mean of every ring register, which the tiles'
-  400 dominate, and the top's ring input registers are clocked about 56 ps later. The
-  top's `ring_clk` tree has to be balanced with the tiles' ring registers.
+- The top's `clk` skew against the own check's 60 ps: 91.0 ps at SS (51.6 ps at FF
+  passes). After routing, the free registers' mean arrival differs by up to 37 ps between
+  the four columns, and the gated branches run 12 to 22 ps after the free registers of
+  their column, because the tree builder does not balance a gated branch with the rest.
 - The engine's 272,075 logic cells against about 225,000.
+- `make signoff` from a clean checkout has not been run with the flow of f6db10a. The top
+  of m2l_top-route-05 was rebuilt from the clean-checkout build's placement and scan
+  stitching, which that flow does not change.
+
+The ECO stage adds no cell. A detailed-route ECO, which a hold buffer or a clock delay
+buffer would need, was tried on the routed top and stopped: in its first pass the router
+took the existing wires for about 453,000 violations.
 
 The specification's limits give `ring_rst_n`, as a `ring_*` port, the 4 ns input budget, and no
 `set_max_delay` may exceed 1 ns. The reset pin is therefore timed as a `ring_clk` input,

@@ -1333,6 +1333,9 @@ The RTL is frozen at commit ``ad7ffb4``, whose change came from the sign-off ``r
 check on the first routed tile. After it, an RTL change needs a reason from a report, a
 review or a failing test, and its commit names that reason.
 
-One change followed, at commit ``d3c747c``. The sign-off ``crossings`` check on the first
-routed top found the raw ``rst_n`` at 145 registers of the drain merge, through the
-``loc_tvalid`` port gate, so the merge now takes its word count from the ungated valid.
+Two changes followed, both called for by the sign-off ``crossings`` check on a routed top.
+At commit ``d3c747c`` the check found the raw ``rst_n`` at 145 registers of the drain merge,
+through the ``loc_tvalid`` port gate, so the merge now takes its word count from the
+ungated valid. At commit ``9d12e3d`` it found the raw ``rst_n`` at the moment and record
+beat registers, through the ``mom_tready`` and ``rec_ready`` port gates, so the beats now
+count from the registered ready.

@@ -14,3 +14,5 @@ m2l_tile-route-03,m2l_tile,routed from a clean checkout (sign-off PASS),20.8,0.0
 m2l_top-route-03,m2l_top,routed (partial sign-off run),1.9,0.0,1.4,0,not run,not run,not run,dd04913
 m2l_top-route-04,m2l_top,routed from a clean checkout (sign-off OPEN: slack, clocks),0.9,0.0,-0.4,0,0,7440.6,51698,e303d08
 m2l_top-route-05,m2l_top,routed with the ring trunk and the Vt-swap ECO (sign-off PASS),1.7,0.0,5.3,0,0,7438.3,51645,f6db10a
+m2l_tile-route-04,m2l_tile,routed from a clean checkout (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,986f6dc
+m2l_top-route-06,m2l_top,routed from a clean checkout (sign-off PASS),1.7,0.0,5.3,0,0,7438.3,51645,986f6dc

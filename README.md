@@ -10,13 +10,11 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-Both levels end SIGNOFF PASS. The tile passed in `make signoff` from a clean checkout
-(m2l_tile-route-03). The top passed in m2l_top-route-05, built with the flow of commit
-f6db10a from the clock tree of the clean-checkout build onwards: its `ring_clk` now has a
-trunk balanced with the tiles' ring registers, and a last stage swaps cells between Vt
-flavors on the routed layout. `make signoff` from a clean checkout has not been run again
-with this flow. Flat timing across both levels passes. Two targets stay open: the top's
-`clk` skew against the own check's 60 ps (91.0 ps at SS), and the engine's cell count.
+Both levels end SIGNOFF PASS in `make signoff` from a clean checkout of commit 986f6dc
+(m2l_tile-route-04, m2l_top-route-06). The top's `ring_clk` has a trunk balanced with the
+tiles' ring registers, and a last stage swaps cells between Vt flavors on the routed
+layout. Flat timing across both levels passes. Two targets stay open: the top's `clk` skew
+against the own check's 60 ps (91.0 ps at SS), and the engine's cell count.
 
 ## Targets and results
 
@@ -26,28 +24,28 @@ are typical only, so every top timing figure is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-03, e303d08 |
-| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-03, e303d08 |
-| `clk` setup at SS, top | WNS ≥ 0 | +1.7 ps, TNS 0, both modes | m2l_top-route-05, f6db10a |
-| Hold at FF, top | ≥ 0 | +5.3 ps (worst of every mode) | m2l_top-route-05, f6db10a |
-| Port registers' clock, top | within 50 ps of the mean | 45.8 ps at SS (`mom_data_q[50]`) | m2l_top-route-05, f6db10a |
-| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-03, m2l_top-route-05 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-05 |
-| Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-03 |
-| Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.9% final | m2l_tile-route-03 |
-| Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-05 |
-| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band, which is open up to 20.9 µm from the spine edge | m2l_tile-route-03 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-05 |
-| Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-03 |
-| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-05 |
-| Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-03 |
-| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.7% (51,645 placed cells) | m2l_top-route-05 |
-| Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-03 |
-| Clock skew, top | own check, 60 ps | **clk 91.0 ps at SS**, 51.6 ps at FF; ring_clk 35.9 ps at SS; clk insertion 602 ps at SS | m2l_top-route-05 |
-| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-03, m2l_top-route-05 |
-| Flat timing | setup and hold met across both levels | setup +1.7 ps at SS, hold +3.5 ps at FF (+3.3 ps in `shift`) | m2l_top-route-05 |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-03 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (29 passed) | m2l_top-route-05 |
+| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-04, 986f6dc |
+| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-04, 986f6dc |
+| `clk` setup at SS, top | WNS ≥ 0 | +1.7 ps, TNS 0, both modes | m2l_top-route-06, 986f6dc |
+| Hold at FF, top | ≥ 0 | +5.3 ps (worst of every mode) | m2l_top-route-06, 986f6dc |
+| Port registers' clock, top | within 50 ps of the mean | 45.8 ps at SS (`mom_data_q[50]`) | m2l_top-route-06, 986f6dc |
+| `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-04, m2l_top-route-06 |
+| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-06 |
+| Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-04 |
+| Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.9% final | m2l_tile-route-04 |
+| Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-06 |
+| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band, which is open up to 20.9 µm from the spine edge | m2l_tile-route-04 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-06 |
+| Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-04 |
+| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-06 |
+| Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-04 |
+| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.7% (51,645 placed cells) | m2l_top-route-06 |
+| Clock skew, tile | own check, 60 ps | 35.7 ps at SS, 13.4 ps at FF; insertion 200 ps at SS | m2l_tile-route-04 |
+| Clock skew, top | own check, 60 ps | **clk 91.0 ps at SS**, 51.6 ps at FF; ring_clk 35.9 ps at SS; clk insertion 602 ps at SS | m2l_top-route-06 |
+| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-04, m2l_top-route-06 |
+| Flat timing | setup and hold met across both levels | setup +1.7 ps at SS, hold +3.5 ps at FF (+3.3 ps in `shift`) | m2l_top-route-06 |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-04 |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; lock has nothing to compare in a clone) | m2l_top-route-06 |
 
 ## What is needed
 
@@ -84,8 +82,8 @@ The stages after placement are `6_scan_stitch`, `7_cts`, `8_repair`, `9_global_r
 `10_route` and `11_final`, each a script under `flow/` that saves its checkpoint. The top
 has one more, `12_eco`, a timing ECO on the routed layout whose checkpoint is the top's
 final layout (`FINAL_STAGE` in `flow/m2l_top.cfg`). Runs
-repeat exactly only at the same `THREADS`. The recorded top runs used 8; the tile of
-m2l_tile-route-03 used 6 and came out the same as its run on 8.
+repeat exactly only at the same `THREADS`. The recorded runs used 8, except the tile of
+m2l_tile-route-03, which used 6 and came out the same.
 
 The project's own checks, which `make own-checks` runs on a level's final layout, cover
 what the sign-off command does not measure: utilization, channels, pin sides and macro
@@ -113,8 +111,9 @@ and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4` w
 later changes that the top's crossings check called for (`d3c747c`, `9d12e3d`); the
 self-checking testbench (12 runs, all passing) with mutants and coverage in CI;
 constraints by mode; the flow to GDS at both levels, with the top's ring trunk and its
-Vt-swap ECO stage; SIGNOFF PASS at both levels; flat timing across both levels; the
-project's own checks on both final levels, all passing but one.
+Vt-swap ECO stage; SIGNOFF PASS at both levels in `make signoff` from a clean checkout;
+flat timing across both levels; the project's own checks on both final levels, all passing
+but one.
 
 Open, each with its figure in `signoff/pending`:
 
@@ -123,9 +122,10 @@ Open, each with its figure in `signoff/pending`:
   the four columns, and the gated branches run 12 to 22 ps after the free registers of
   their column, because the tree builder does not balance a gated branch with the rest.
 - The engine's 272,075 logic cells against about 225,000.
-- `make signoff` from a clean checkout has not been run with the flow of f6db10a. The top
-  of m2l_top-route-05 was rebuilt from the clean-checkout build's placement and scan
-  stitching, which that flow does not change.
+
+The top's drc check runs its deck on a sample of 194 of the die's 969 windows. Two more
+draws (`--seed 2` and `--seed 3`) passed as well (m2l_top-route-06). The windows outside
+the three draws are not checked.
 
 The ECO stage adds no cell. A detailed-route ECO, which a hold buffer or a clock delay
 buffer would need, was tried on the routed top and stopped: in its first pass the router

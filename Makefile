@@ -179,7 +179,7 @@ $(BUILD_DIR)/11_final.odb: $(BUILD_DIR)/11_final.hash
 # ECOs on the routed layout, where the level's last stage is 13_eco_swap: first the cells
 # that the clock and hold call for, routed incrementally, then flavor swaps
 $(BUILD_DIR)/12_eco.hash: $(BUILD_DIR)/11_final.odb $(BUILD_DIR)/11_final.spef FORCE
-	@$(call stamp,ECO,flow/12_eco.tcl $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL) $(CTS_INPUTS))
+	@$(call stamp,ECO,flow/12_eco.tcl flow/spef_rename.py $(SESSION_FILES) $(FLOW_SDC) $(LAYER_RC_TCL) $(CTS_INPUTS))
 
 $(BUILD_DIR)/12_eco.odb: $(BUILD_DIR)/12_eco.hash
 	$(call run_stage,12_eco,$(call openroad,flow/12_eco.tcl))

@@ -61,14 +61,25 @@ set file [open $::env(TILE_DIR)/views/clock_insertion_ss.txt r]
 set tile_insertion [string trim [read $file]]
 close $file
 balance_sort_branches $::env(SCAN_FLOP)
-set branches [balance_leaf_branches arrival_ss $tile_insertion $::env(SCAN_FLOP)]
+set branches [balance_leaf_branches arrival_ss $tile_insertion $::env(SCAN_FLOP) $::env(ECO_SRAM_LEAD)]
 set step $::env(ECO_DELAY_STEP)
-set target [expr {[tcl::mathfunc::max {*}[lmap branch [dict values $branches] {lindex $branch 1}]] - $step / 2.0}]
+set nets_before {}
+foreach net [$block getNets] {
+  dict set nets_before [$net getName] 1
+}
+# The SRAMs follow the target and set no part of it
+set latest {}
+dict for {name branch} $branches {
+  if {[lindex $branch 3] ne "sram"} {
+    lappend latest [lindex $branch 1]
+  }
+}
+set target [expr {[tcl::mathfunc::max {*}$latest] - $step / 2.0}]
 set clock_buffers 0
 foreach column {0 1 2 3} {
   set times {}
   foreach branch [dict values $branches] {
-    if {[lindex $branch 0] == $column} {
+    if {[lindex $branch 0] == $column && [lindex $branch 3] ne "sram"} {
       lappend times [lindex $branch 1]
     }
   }
@@ -92,8 +103,53 @@ foreach column {0 1 2 3} {
 }
 puts "eco: $clock_buffers clock delay buffers"
 
-# Hold: buffers on the paths under the margin at FF. The new clock buffers' nets carry no
-# extracted parasitics yet, so the timing stage after routing judges the result again.
+# Each delay chain's first buffer stands where the pin that it replaced stood, so it takes that
+# pin's node in the routed net's parasitics, and with it the wire delay and slew that the pin
+# saw. Without this the buffer's input sat on its driver, which read a hold path between two
+# columns 19 ps better than the routed result (m2l_top-route-07).
+set moves_file $build/12_eco_moves.tsv
+set file [open $moves_file w]
+set moved 0
+foreach move $::balance_moves {
+  if {[dict exists $nets_before [lindex $move 0]]} {
+    puts $file [join $move \t]
+    incr moved
+  }
+}
+close $file
+puts "eco: $moved pins move in the routed nets' parasitics"
+exec python3 flow/spef_rename.py $build/11_final.spef $moves_file $build/12_eco_moved.spef >@ stdout
+foreach corner {ss ff} {
+  read_spef -corner $corner $build/12_eco_moved.spef
+}
+
+# The new clock nets carry no extracted parasitics. Give each the clock wire capacitance of its
+# pins' half perimeter, so that hold repair sees their delay, and the timing stage after routing
+# judges the result again.
+set clock_wire_cap $::env(ECO_CLOCK_WIRE_CAP)
+set estimated 0
+foreach net [$block getNets] {
+  if {[dict exists $nets_before [$net getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    lappend xs $x
+    lappend ys $y
+  }
+  set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+    + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+  set_load [expr {$length * $clock_wire_cap}] [get_nets [$net getName]]
+  incr estimated
+}
+puts "eco: wire capacitance estimated on $estimated new clock nets"
+
+# Hold: buffers on the paths under the margin at FF
 repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 
 # Legalize the new and resized cells with every other cell locked

@@ -30,7 +30,40 @@ proc balance_delay_ahead {name pin count prefix master} {
     lappend added [balance_add_buffer ${prefix}_$buffer [$::db findMaster $master] \
       [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $input $output]
     $iterm connect $output
+    if {$buffer == 0} {
+      lappend ::balance_moves [list [$input getName] $name $pin ${prefix}_0 A]
+    }
   }
+  return $added
+}
+
+# Insert a chain of delay buffers of a master between a net and the clock pins of some of its
+# registers, beside the first of them, and move those pins to the chain's end. The net's other
+# loads, such as the buffers of a lower tree level, keep their arrival.
+proc balance_delay_split {net_name registers count prefix master} {
+  set net [$::block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "clock balance: no net $net_name"
+  }
+  set first [$::block findInst [lindex $registers 0]]
+  lassign [$first getLocation] x y
+  set input $net
+  set added {}
+  for {set buffer 0} {$buffer < $count} {incr buffer} {
+    set output [odb::dbNet_create $::block ${prefix}_${buffer}_net]
+    lappend added [balance_add_buffer ${prefix}_$buffer [$::db findMaster $master] \
+      [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}] $input $output]
+    set input $output
+  }
+  foreach name $registers {
+    set iterm [[$::block findInst $name] findITerm CLK]
+    if {[$iterm getNet] ne $net} {
+      error "clock balance: $name/CLK is not on $net_name"
+    }
+    $iterm disconnect
+    $iterm connect $input
+  }
+  lappend ::balance_moves [list $net_name [lindex $registers 0] CLK ${prefix}_0 A]
   return $added
 }
 
@@ -140,8 +173,13 @@ proc balance_branches {label branches target step master prefix} {
       $label $name $time [expr {$target - $time}] $count]
     if {$count} {
       foreach load $loads {
-        lassign $load inst pin
-        balance_delay_ahead $inst $pin $count ${prefix}_[incr ::balance_index] $master
+        if {[lindex $load 0] eq "split"} {
+          lassign $load - net_name registers
+          balance_delay_split $net_name $registers $count ${prefix}_[incr ::balance_index] $master
+        } else {
+          lassign $load inst pin
+          balance_delay_ahead $inst $pin $count ${prefix}_[incr ::balance_index] $master
+        }
         incr inserted $count
       }
     }
@@ -150,12 +188,18 @@ proc balance_branches {label branches target step master prefix} {
 }
 set balance_index 0
 
-# Return every leaf of the clk tree as a branch: each net that clocks registers and nothing
-# else, with its column, the mean arrival at SS of its registers and the clock input of its
-# driver, which delays it. A tile counts as a leaf at its pin's arrival plus the tile's
-# insertion delay, and an SRAM at the mean arrival of the registers on its inputs, so that a
-# delay keeps its lead on them.
-proc balance_leaf_branches {arrival tile_insertion register_master} {
+# Each delay chain's first buffer takes the place of one load pin on the net that fed it: the
+# net, the cell and pin that it replaced, and the buffer and its pin, for timing the edits on
+# the routed nets' parasitics
+set balance_moves {}
+
+# Return every leaf of the clk tree as a branch: its column, the mean arrival at SS of its
+# registers, what delays it and its kind (leaf, tile or sram). A net that clocks registers and
+# nothing else is delayed at its driver's clock input. On a net that also clocks buffers or
+# gates, a chain of delay buffers is split off for its registers alone. A tile counts at its
+# pin's arrival plus the tile's insertion delay. An SRAM counts at its clock pin's arrival plus
+# sram_lead, so that it lands that far ahead of the registers around it.
+proc balance_leaf_branches {arrival tile_insertion register_master sram_lead} {
   set column_of {}
   dict for {column names} $::free_registers {
     foreach name $names {
@@ -202,38 +246,45 @@ proc balance_leaf_branches {arrival tile_insertion register_master} {
     }
     set driver [[$net getFirstOutput] getInst]
     set input [expr {[$driver findITerm A] ne "NULL" ? "A" : "CLK"}]
-    if {!$pure || [regexp {^clk_(tap|spine|gates)\d$} [$driver getName]]} {
-      incr mixed
-      continue
-    }
     set total 0.0
     foreach name $names {
       set total [expr {$total + [$arrival $name/CLK]}]
     }
+    if {!$pure || [regexp {^clk_(tap|spine|gates)\d$} [$driver getName]]} {
+      incr mixed
+      set delays [list [list split $net_name [lsort $names]]]
+    } else {
+      set delays [list [list [$driver getName] $input]]
+    }
     dict set branches $net_name [list [dict get $column_of [lindex $names 0]] \
-      [expr {$total / [llength $names]}] [list [list [$driver getName] $input]]]
+      [expr {$total / [llength $names]}] $delays leaf]
   }
-  puts "clock balance: [dict size $branches] leaves, $mixed nets that clock registers and buffers left as they are"
+  puts "clock balance: [dict size $branches] leaves, $mixed of them on nets that also clock buffers or gates"
 
   # Tiles
   foreach column {0 1 2 3} {
     foreach row {n s} {
       dict set branches tile_$row$column [list $column \
-        [expr {[$arrival u_tile_$row$column/clk] + $tile_insertion}] [list [list clk_drive_u_tile_$row$column A]]]
+        [expr {[$arrival u_tile_$row$column/clk] + $tile_insertion}] [list [list clk_drive_u_tile_$row$column A]] tile]
     }
   }
 
-  # SRAMs, by the registers on their inputs
+  # SRAMs, by their clock pins, with the mean arrival of the registers on their inputs for the log
   foreach inst [$::block getInsts] {
     set master [$inst getMaster]
     if {![$master isBlock] || [string match $::env(FLOORPLAN_TILE_MASTER) [$master getName]]} {
       continue
     }
     set driver ""
+    set clock_pins {}
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
       if {$net ne "NULL" && [string match clk_* [$net getName]] && [$net getFirstOutput] ne "NULL"} {
+        if {$driver ne "" && [[$net getFirstOutput] getInst] ne $driver} {
+          error "clock balance: the clock pins of [$inst getName] have more than one driver"
+        }
         set driver [[$net getFirstOutput] getInst]
+        lappend clock_pins [$inst getName]/[[$iterm getMTerm] getName]
       }
     }
     if {$driver eq ""} {
@@ -268,7 +319,13 @@ proc balance_leaf_branches {arrival tile_insertion register_master} {
         incr column
       }
     }
-    dict set branches [$inst getName] [list $column [expr {$total / $count}] [list [list [$driver getName] A]]]
+    set own 0.0
+    foreach pin $clock_pins {
+      set own [expr {$own + [$arrival $pin] / [llength $clock_pins]}]
+    }
+    puts [format "clock balance: %s clocked at %.1f ps, %.1f ps ahead of its %d registers at SS" \
+      [$inst getName] $own [expr {$total / $count - $own}] $count]
+    dict set branches [$inst getName] [list $column [expr {$own + $sram_lead}] [list [list [$driver getName] A]] sram]
   }
   return $branches
 }

@@ -1129,9 +1129,22 @@ Both time the layout from the SPEF that a session of its own extracted from it.
 every leaf of the ``clk`` tree, each tile's pin driver and each SRAM's clock buffer to within
 half a 25 ps step of a common target, the latest branch less half a step. Each column is
 first delayed at its tap by the whole steps that take its median branch to the target, and
-each branch then by the steps left. An SRAM is delayed with the registers on its inputs, so
-that it keeps its lead. The stage then adds hold buffers on the paths under 7 ps of hold
-slack at FF. Every other cell is locked while the new cells are legalized, and the router repairs the wiring between ``global_route
+each branch then by the steps left. A leaf net that also clocks buffers or clock gates keeps
+them: its registers alone move to a delay chain split off the net. An SRAM is delayed until
+its clock leads the target by 50 ps at SS (``ECO_SRAM_LEAD``), which lands near the middle of
+the 20 to 40 ps lead that the own check asks at FF, since the routed top's leads at FF run
+0.55 to 0.62 of those at SS (m2l_top-route-07).
+
+Before it repairs hold, the stage times the edits on the routed layout's parasitics. The
+first buffer of each delay chain stands where the pin that it replaced stood, so
+``flow/spef_rename.py`` gives it that pin's node in the routed net's SPEF, which the stage
+reads again; the new nets between the buffers get the clock wire's capacitance for their half
+perimeter. Timed with the buffer's input on its driver instead, a scan link between two
+columns read 13.2 ps of hold before routing and -6.4 ps after it (m2l_top-route-07); with
+the moved node it read 1.2 ps. The stage then adds hold buffers on the paths under 12 ps of
+hold slack at FF (``ECO_HOLD_BUFFER_MARGIN``), 7 ps over the closure's 5 ps, because the
+router's new wires still move single paths by up to 7 ps. Every other cell is locked while
+the new cells are legalized, and the router repairs the wiring between ``global_route
 -start_incremental`` before the edits and ``-end_incremental`` after them. By default every
 signal wire is then routed again from the stored guides (``ECO_ROUTE_SCOPE = all``). Routing
 only the nets with a pin on a new or moved cell (``changed``) does not converge on this

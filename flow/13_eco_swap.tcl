@@ -2,20 +2,23 @@
 
 source flow/load.tcl
 load_design $build/12_eco.odb
-set ::clock_tree_built 1
-foreach sdc $::env(FLOW_SDC) {
-  read_constraints $sdc
-}
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Read the routed layout's extracted parasitics at each corner. The extraction runs in a
 # session of its own, because extract_parasitics drops the router's patches from the
-# wires that this stage saves.
+# wires that this stage saves. The parasitics come before the constraints, as in sign-off:
+# the constraints count port budgets from the register nearest the mean clock arrival, and
+# picked on arrivals without wires that register ran 11 ps early on m2l_top-eco-02, which
+# read the worst hold slack as 0.1 ps where sign-off reads 9.1 ps.
 foreach corner {ss ff} {
   read_spef -corner $corner $build/12_eco.spef
 }
+set ::clock_tree_built 1
+foreach sdc $::env(FLOW_SDC) {
+  read_constraints $sdc
+}
+set_propagated_clock [all_clocks]
 report_worst_slack -max
 report_tns
 report_worst_slack -min
@@ -56,7 +59,9 @@ set swapped 0
 # first, because a swap or a timing query frees them.
 proc missing_paths {delay margin} {
   set raw {}
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max [expr {$margin * 1e-12}] \
+  # find_timing_paths takes the margin in the session's time unit, ps. Given in seconds, as
+  # before m2l_top-route-08, it listed only paths under 0 ps.
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin \
       -group_path_count 1000 -endpoint_path_count 1] {
     lappend raw [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
       [lrange [[$path_end path] pins] 1 end]]
@@ -152,6 +157,10 @@ puts "eco: $early port registers ran more than $::env(ECO_PORT_SKEW) ps ahead"
 proc repair_paths {delay margin direction room_property room} {
   set check [dict get {max setup min hold} $delay]
   for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+    # Time every path again before each round. After a round of swaps the incremental
+    # update left a setup path at 8.3 ps out of the list on m2l_top-eco-02, which ended
+    # with it under the margin.
+    sta::delays_invalid
     set paths [missing_paths $delay $margin]
     set changed 0
     foreach path $paths {
@@ -178,7 +187,8 @@ proc repair_paths {delay margin direction room_property room} {
 repair_paths max $::env(ECO_SETUP_MARGIN) faster slack_min $::env(ECO_HOLD_ROOM)
 repair_paths min $::env(ECO_HOLD_MARGIN) slower slack_max $::env(ECO_SETUP_ROOM)
 
-# Time the result
+# Time the result in full
+sta::delays_invalid
 report_worst_slack -max
 report_tns
 report_worst_slack -min

@@ -10,14 +10,16 @@ set delay [dict get {ss max ff min} $corner]
 set check [dict get {max setup min hold} $delay]
 set label "$mode $check at [string toupper $corner]"
 
-# Time one mode at one corner, with the layout's own parasitics
+# Time one mode at one corner, with the layout's own parasitics. They are read before the
+# constraints, as in sign-off, because the constraints count port budgets from the register
+# nearest the mean clock arrival, which only the wired arrivals find.
 load_design $::env(CHECK_DB) [list $corner]
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(CHECK_SDC) {
   read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(CHECK_SPEF)
 sta::worst_slack_cmd $delay
 
 # Read every endpoint's slack in ps, or inf where nothing constrains it

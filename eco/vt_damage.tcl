@@ -9,12 +9,12 @@ if {$fault ni {setup hold slvt_share}} {
 # Time the functional mode at the fault's corner
 set corner [dict get {setup ss hold ff slvt_share ss} $fault]
 load_design $::env(VT_FAULT_START) [list $corner]
+read_spef $::env(VT_FAULT_SPEF)
 set ::clock_tree_built 1
 foreach sdc $::env(FUNC_SDC) {
   read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
-read_spef $::env(VT_FAULT_SPEF)
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -15,19 +15,20 @@ if {![string is integer -strict $batch_size] || $batch_size < 1} {
   error "vt: the batch size is '$batch_size', not a positive whole number"
 }
 
-# Load the closed layout, timed as the closed flow timed it
+# Load the closed layout with its extracted parasitics at each corner. Nothing is extracted
+# here, because extract_parasitics drops the router's patches from the wires that this stage
+# saves. The parasitics come before the constraints, as in sign-off, because the constraints
+# count port budgets from the register nearest the mean clock arrival, which only the wired
+# arrivals find.
 load_design $::env(VT_START_DB)
+foreach corner {ss ff} {
+  read_spef -corner $corner $::env(VT_START_SPEF)
+}
 set ::clock_tree_built 1
 foreach sdc $::env(FLOW_SDC) {
   read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
-
-# Read the closed layout's extracted parasitics at each corner. Nothing is extracted here,
-# because extract_parasitics drops the router's patches from the wires that this stage saves.
-foreach corner {ss ff} {
-  read_spef -corner $corner $::env(VT_START_SPEF)
-}
 set block [ord::get_db_block]
 set db [ord::get_db]
 file mkdir $reports

@@ -14,16 +14,18 @@ if {$corner ni {ss ff}} {
 }
 set checkpoint [expr {[info exists ::env(CHECK_DB)] ? $::env(CHECK_DB) : "$build/$::env(FINAL_STAGE).odb"}]
 load_design $checkpoint [list $corner]
+# The parasitics come before the constraints, as in sign-off, so that the port budgets count
+# from the register that the wired arrivals put nearest the mean
+if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+  error "report clock branches: CHECK_SPEF names no file"
+}
+read_spef $::env(CHECK_SPEF)
 set ::clock_tree_built 1
 set sdc_files [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $::env(FUNC_SDC)}]
 foreach sdc $sdc_files {
   read_constraints $sdc
 }
 set_propagated_clock [all_clocks]
-if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
-  error "report clock branches: CHECK_SPEF names no file"
-}
-read_spef $::env(CHECK_SPEF)
 puts "report clock branches: $level at $corner on $checkpoint with $::env(CHECK_SPEF) and $sdc_files"
 
 set block [ord::get_db_block]

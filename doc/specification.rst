@@ -1169,6 +1169,13 @@ it takes three steps:
 Registers and clock gates keep their flavor. The margins are those that the closure asks of
 the top, 10 ps of setup at SS and 5 ps of hold at FF, with 1 ps more for setup and 2 ps more
 for hold, because flat timing read hold 1.8 ps worse than the top alone (m2l_top-route-06).
+A path into or out of a tile takes 16 ps more for setup and 7 ps more for hold. The tile's
+timing view holds the tile's own clock and data delays as fixed arcs, which the top's
+on-chip variation (5% on cells and wires) does not derate, while flat timing derates them:
+on m2l_top-eco-02 flat timing read the scan input into ``u_tile_s3`` 16.2 ps worse at SS than
+the top alone, and the one into ``u_tile_n0`` 6.5 ps worse at FF. The stage reads the
+parasitics before the constraints, as sign-off does, because the constraints count the port
+budgets from the register nearest the mean clock arrival, which only the wired arrivals find.
 
 Clock budgets
 -------------

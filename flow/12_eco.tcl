@@ -152,6 +152,49 @@ puts "eco: wire capacitance estimated on $estimated new clock nets"
 # Hold: buffers on the paths under the margin at FF
 repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN) -max_buffer_percent $::env(ECO_MAX_BUFFER_PERCENT)
 
+# A path into a tile takes ECO_TILE_HOLD_EXTRA more, because the tile's timing view holds its
+# own delays without the top's on-chip variation, which flat timing applies. Each such pin under
+# the margin gets a hold buffer ahead of it, beside the pin, where its setup keeps its room.
+set tile_margin [expr {$::env(ECO_HOLD_BUFFER_MARGIN) + $::env(ECO_TILE_HOLD_EXTRA)}]
+set tile_buffers 0
+set tile_inputs {}
+foreach inst [$block getInsts] {
+  if {[string match $::env(FLOORPLAN_TILE_MASTER) [[$inst getMaster] getName]]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend tile_inputs [$inst getName]/[[$iterm getMTerm] getName]
+      }
+    }
+  }
+}
+for {set round 0} {$round < 3} {incr round} {
+  set added 0
+  foreach name $tile_inputs {
+    set pin [get_pins $name]
+    set slack [get_property $pin slack_min]
+    if {![string is double -strict $slack] || $slack >= $tile_margin} {
+      continue
+    }
+    if {[get_property $pin slack_max] < $::env(ECO_SETUP_ROOM)} {
+      puts [format "eco: %s at %.2f ps of hold keeps its setup room, no buffer" $name $slack]
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    lassign [$iterm getAvgXY] found x y
+    set buffer eco_tile_hold_$tile_buffers
+    insert_buffer -buffer_cell $::env(ECO_TILE_HOLD_BUFFER) -load_pins $pin \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $buffer -net_name ${buffer}_net
+    puts [format "eco: %s at %.2f ps of hold, %s ahead of it" $name $slack $buffer]
+    incr tile_buffers
+    incr added
+  }
+  if {!$added} {
+    break
+  }
+}
+puts "eco: $tile_buffers hold buffers ahead of tile pins under $tile_margin ps"
+
 # Legalize the new and resized cells with every other cell locked
 set changed {}
 set locked {}

@@ -55,22 +55,36 @@ proc swap_flavor {inst direction reason} {
 set swapped 0
 
 # List the paths that miss a margin, each as its endpoint, its slack in ps and the output
-# pins of its data cells from the endpoint back to the clock network. Paths are read out
+# pins of its data cells from the endpoint back to the clock network. A path into or out of a
+# tile misses it by tile_extra more, because the tile's timing view holds its own clock and
+# data delays without the top's on-chip variation, which flat timing applies: on the routed
+# top of m2l_top-eco-02 flat timing read the scan input into u_tile_s3 16.2 ps worse at SS
+# than the top alone, and the one into u_tile_n0 6.5 ps worse at FF. Paths are read out
 # first, because a swap or a timing query frees them.
-proc missing_paths {delay margin} {
+proc missing_paths {delay margin tile_extra} {
   set raw {}
   # find_timing_paths takes the margin in the session's time unit, ps. Given in seconds, as
   # before m2l_top-route-08, it listed only paths under 0 ps.
-  foreach path_end [find_timing_paths -path_delay $delay -slack_max $margin \
+  foreach path_end [find_timing_paths -path_delay $delay -slack_max [expr {$margin + $tile_extra}] \
       -group_path_count 1000 -endpoint_path_count 1] {
     lappend raw [list [get_full_name [$path_end pin]] [expr {[$path_end slack] * 1e12}] \
-      [lrange [[$path_end path] pins] 1 end]]
+      [[$path_end path] pins]]
   }
   set found {}
   foreach path $raw {
     lassign $path endpoint slack pins
     set outputs {}
+    set on_tile 0
     foreach pin $pins {
+      if {![$pin is_top_level_port]
+          && [string match $::env(FLOORPLAN_TILE_MASTER) [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+        set on_tile 1
+      }
+    }
+    if {$slack >= $margin + ($on_tile ? $tile_extra : 0)} {
+      continue
+    }
+    foreach pin [lrange $pins 1 end] {
       if {[llength [get_property $pin clocks]]} {
         break
       }
@@ -154,14 +168,13 @@ puts "eco: $early port registers ran more than $::env(ECO_PORT_SKEW) ps ahead"
 # Swap data cells on each path that misses a margin, in rounds until none is left to swap.
 # A setup path has every cell sped up where hold keeps its room, and a hold path has the
 # one cell nearest its endpoint slowed where setup keeps its room.
-proc repair_paths {delay margin direction room_property room} {
+proc repair_paths {delay margin tile_extra direction room_property room} {
   set check [dict get {max setup min hold} $delay]
   for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-    # Time every path again before each round. After a round of swaps the incremental
-    # update left a setup path at 8.3 ps out of the list on m2l_top-eco-02, which ended
-    # with it under the margin.
+    # Time every path again before each round, since the Vt recovery saw the incremental
+    # update drift after many swaps
     sta::delays_invalid
-    set paths [missing_paths $delay $margin]
+    set paths [missing_paths $delay $margin $tile_extra]
     set changed 0
     foreach path $paths {
       lassign $path endpoint slack outputs
@@ -184,8 +197,8 @@ proc repair_paths {delay margin direction room_property room} {
     }
   }
 }
-repair_paths max $::env(ECO_SETUP_MARGIN) faster slack_min $::env(ECO_HOLD_ROOM)
-repair_paths min $::env(ECO_HOLD_MARGIN) slower slack_max $::env(ECO_SETUP_ROOM)
+repair_paths max $::env(ECO_SETUP_MARGIN) $::env(ECO_TILE_SETUP_EXTRA) faster slack_min $::env(ECO_HOLD_ROOM)
+repair_paths min $::env(ECO_HOLD_MARGIN) $::env(ECO_TILE_HOLD_EXTRA) slower slack_max $::env(ECO_SETUP_ROOM)
 
 # Time the result in full
 sta::delays_invalid

@@ -371,4 +371,24 @@ signoff:
 	$(MAKE) --no-print-directory LEVEL=m2l_top own-checks || status=1; \
 	bash scripts/flat_sta.sh || status=1; \
 	exit $$status
+# The Vt recovery of both levels, from the closed layouts that make signoff builds: the tile
+# first, its views, the top on them, the two sign-off runs, the recovery's own checks and flat
+# timing across the recovered levels
+.PHONY: signoff-vt
+signoff-vt:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile vt
+	@mkdir -p build/logs
+	status=0; \
+	signoff run signoff/m2l_tile_vt.toml -j $(TILE_SIGNOFF_JOBS) --record > build/logs/signoff_m2l_tile_vt.log 2>&1 & \
+	tile_run=$$!; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top vt || status=1; \
+	wait $$tile_run || status=1; \
+	tail -n 40 build/logs/signoff_m2l_tile_vt.log; \
+	signoff run signoff/m2l_top_vt.toml -j $(SIGNOFF_JOBS) --record || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_tile vt-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top vt-checks || status=1; \
+	FLAT_TILE_DIR=build/signoff/m2l_tile_vt FLAT_TOP_DIR=build/signoff/m2l_top_vt FLAT_OUT=build/flatsta_vt \
+	  bash scripts/flat_sta.sh || status=1; \
+	exit $$status
+
 include eco/vt.mk

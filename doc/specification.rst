@@ -1143,7 +1143,9 @@ perimeter. Timed with the buffer's input on its driver instead, a scan link betw
 columns read 13.2 ps of hold before routing and -6.4 ps after it (m2l_top-route-07); with
 the moved node it read 1.2 ps. The stage then adds hold buffers on the paths under 12 ps of
 hold slack at FF (``ECO_HOLD_BUFFER_MARGIN``), 7 ps over the closure's 5 ps, because the
-router's new wires still move single paths by up to 7 ps. Every other cell is locked while
+router's new wires still move single paths by up to 7 ps. Each tile input pin under 19 ps of
+hold at FF, 7 ps more for the tile's view (see the swap stage below), then gets a hold buffer
+ahead of it, where its setup keeps 30 ps. Every other cell is locked while
 the new cells are legalized, and the router repairs the wiring between ``global_route
 -start_incremental`` before the edits and ``-end_incremental`` after them. By default every
 signal wire is then routed again from the stored guides (``ECO_ROUTE_SCOPE = all``). Routing

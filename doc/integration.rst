@@ -10,9 +10,11 @@ chains. The ports, formats and registers are described in *Columnar-M2L interfac
 the sizes and budgets are derived in *Columnar-M2L specification*.
 
 Each measured figure in this guide names the run that produced it. The records of those runs are
-in ``runs/``. The final runs are m2l_tile-route-04 and m2l_top-route-06, which ``make
-signoff`` built from a clean checkout at commit 986f6dc. Views that you build from a later
-commit come from a later run, and you should compare them with that run's record.
+in ``runs/``. The signed-off runs are m2l_tile-route-05 and m2l_top-route-08, which ``make
+signoff`` built from a clean checkout at commit 65f213c (see Sign-off status). Many figures below still
+come from m2l_tile-route-04 and m2l_top-route-06, built at commit 986f6dc, and each says so.
+Views that you build from a later commit come from a later run, and you should compare them
+with that run's record.
 
 Views
 =====
@@ -404,35 +406,39 @@ Sign-off status
      - Result
      - Run
    * - Tile sign-off
-     - SIGNOFF PASS, 25 checks passed
-     - m2l_tile-route-04
+     - SIGNOFF PASS, 26 checks passed
+     - m2l_tile-route-05
    * - Top sign-off
      - SIGNOFF PASS, 28 checks passed
-     - m2l_top-route-06
+     - m2l_top-route-08
    * - Setup at SS
-     - Tile +20.8 ps, top +1.7 ps with no negative slack, both modes
-     - m2l_tile-route-04, m2l_top-route-06
+     - Tile +20.8 ps, top +14.1 ps with no negative slack, both modes
+     - m2l_tile-route-05, m2l_top-route-08
    * - Hold at FF
-     - Tile +7.0 ps, top +5.3 ps
-     - m2l_tile-route-04, m2l_top-route-06
+     - Tile +7.0 ps, top +8.9 ps
+     - m2l_tile-route-05, m2l_top-route-08
+   * - ``clk`` skew over the top's registers
+     - 41.1 ps at SS and 25.5 ps at FF, against 50 ps
+     - m2l_top-route-08
    * - Flat timing of both levels
-     - Setup +1.7 ps at SS, hold +3.5 ps at FF in ``func`` and +3.3 ps in ``shift``
-     - m2l_top-route-06
+     - Setup +14.1 ps at SS, hold +7.7 ps at FF in ``func`` and +10.1 ps in ``shift``
+     - m2l_top-route-08
    * - Throughput
      - 100.00 cycles an interaction in the testbench's ``workload`` run
-     - m2l_top-route-06
+     - m2l_top-route-08
 
 These items are open, each listed in ``signoff/pending``:
 
-* The ``clk`` skew over the top's registers against the specification's 50 ps budget:
-  91.0 ps at SS and 51.6 ps at FF (m2l_top-route-06). A rebuilt top with its clock gates on
-  nets of their own and every leaf balanced after routing reads 67.1 ps at SS and 38.8 ps
-  at FF in the own clock-tree check (m2l_top-route-07), and its sign-off run fails on hold
-  at FF (-6.4 ps on two scan links).
-* The closure margins of the top: +1.7 ps of setup at SS and +5.3 ps of hold at FF are
-  signed off (m2l_top-route-06), against +10 ps and +5 ps.
+* The top's cell ECO routes every net again from the stored guides, since routing only the
+  changed nets does not converge on the routed top (m2l_top-eco-01).
 * The engine's cell count, 272,075 logic cells against about 225,000
-  (m2l_top-route-06).
+  (m2l_top-route-08).
+* The Vt recovery of both levels and the hand-off views of the recovered levels have not
+  run; the views that ``make handoff`` builds today are those of the closed levels.
+
+Other figures in these notes (insertion delays, port budgets, IR drop) name the run that
+made them; those of m2l_top-route-06 were not measured again on m2l_top-route-08, whose
+mean ``clk`` insertion at the registers is 641.7 ps at SS, 39 ps later than there.
 
 The following are not covered by any run:
 

@@ -17,3 +17,6 @@ m2l_top-route-05,m2l_top,routed with the ring trunk and the Vt-swap ECO (sign-of
 m2l_tile-route-04,m2l_tile,routed from a clean checkout (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,986f6dc
 m2l_top-route-06,m2l_top,routed from a clean checkout (sign-off PASS),1.7,0.0,5.3,0,0,7438.3,51645,986f6dc
 m2l_top-route-07,m2l_top,routed with gate nets and the cell ECO (sign-off FAIL on hold),10.2,0.0,-6.4,0,0,7509.3,52516,bdf64c5
+m2l_top-eco-02,m2l_top,cell ECO on the routed top of route-07 (sign-off PASS; flat +7.1/+4.3 ps),8.3,0.0,9.1,0,0,7575.5,53424,8be4957
+m2l_tile-route-05,m2l_tile,routed from a clean checkout (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,65f213c
+m2l_top-route-08,m2l_top,routed from a clean checkout with the cell ECO (sign-off PASS),14.1,0.0,8.9,0,0,7575.7,53426,65f213c

@@ -16,16 +16,16 @@ m2l_tile,timed_endpoints,14142
 m2l_tile,wire_length_um,154962
 m2l_top,bench_cycles,57280
 m2l_top,bench_interaction_cycles,100
-m2l_top,cell_area_um2,7438.26
+m2l_top,cell_area_um2,7575.65
 m2l_top,core_area_um2,91529.7
 m2l_top,die_area_um2,94495.2
 m2l_top,excepted_endpoints,102
 m2l_top,exceptions,15
-m2l_top,hold_slack_ns,0.005285
+m2l_top,hold_slack_ns,0.008883
 m2l_top,max_delays_ns,1
 m2l_top,period_ns,1
-m2l_top,power_mw,208.252
-m2l_top,setup_slack_ns,0.001679
+m2l_top,power_mw,208.615
+m2l_top,setup_slack_ns,0.014107
 m2l_top,synth_cells,47098
 m2l_top,timed_endpoints,35818
-m2l_top,wire_length_um,458365
+m2l_top,wire_length_um,459714

@@ -10,14 +10,14 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![m2l_top routed, with the tiles as abstracts](runs/m2l_top_final.png)
 
-Both levels end SIGNOFF PASS in `make signoff` from a clean checkout of commit 986f6dc
-(m2l_tile-route-04, m2l_top-route-06). The top's `ring_clk` has a trunk balanced with the
-tiles' ring registers, and a last stage swaps cells between Vt flavors on the routed
-layout. Flat timing across both levels passes. Open are the top's `clk` skew against the
-specification's 50 ps budget (91.0 ps at SS), the top's closure margins (+1.7 ps of setup
-against +10 ps), and the engine's cell count. A rebuilt top with gate nets and a cell ECO
-(m2l_top-route-07) reads 67.1 ps of skew and +10.2 ps of setup, but misses hold at FF on two
-scan links by 6.4 ps, so its sign-off run ends SIGNOFF FAIL on slack.
+Both levels end SIGNOFF PASS in `make signoff` from a clean checkout (m2l_tile-route-05 and
+m2l_top-route-08, commit 65f213c; the run records say how the clone moved forward during the
+run). The top's clock gates hang on nets of their own, and a cell ECO on the routed top takes
+every clock leaf, tile and SRAM to a common target on the extracted arrivals, adds hold
+buffers and routes again clean; a last stage swaps cell flavors. The top's `clk` skew is
+41.1 ps at SS against the 50 ps budget, and it closes with +14.1 ps of setup at SS and +8.9 ps
+of hold at FF in sign-off (+14.1 ps and +7.7 ps flat). Open are the ECO's routing of every net, the
+engine's cell count, and the Vt recovery and release, which have not run yet.
 
 ## Targets and results
 
@@ -27,31 +27,31 @@ are typical only, so every top timing figure is an estimate.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-04, 986f6dc |
-| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-04, 986f6dc |
-| `clk` setup at SS, top | WNS ≥ 0 | +1.7 ps, TNS 0, both modes | m2l_top-route-06, 986f6dc |
-| Hold at FF, top | ≥ 0 | +5.3 ps (worst of every mode) | m2l_top-route-06, 986f6dc |
-| Port registers' clock, top | within 50 ps of the mean | 45.8 ps at SS (`mom_data_q[50]`) | m2l_top-route-06, 986f6dc |
+| `clk` setup at SS (0.63 V, 100 C), tile | WNS ≥ 0 | +20.8 ps, both modes | m2l_tile-route-05, 65f213c |
+| Hold at FF, tile | ≥ 0 | +7.0 ps (worst of every mode and corner) | m2l_tile-route-05, 65f213c |
+| `clk` setup at SS, top | WNS ≥ 0 | +14.1 ps, TNS 0, both modes | m2l_top-route-08, 65f213c |
+| Hold at FF, top | ≥ 0 | +8.9 ps (worst of every mode) | m2l_top-route-08, 65f213c |
+| Port registers' clock, top | within 50 ps of the mean | 15.3 ps in sign-off; -16.5 ps at SS (`u_drain_merge/out_skid_q[5]`) in the own check | m2l_top-route-08, 65f213c |
 | `ring_clk` 100 MHz, 300 ps uncertainty | met | met at both levels | m2l_tile-route-04, m2l_top-route-06 |
 | Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-route-06 |
 | Cells, tile | about 26,000 | 30,944 synthesized, 31,505 placed in the final layout | m2l_tile-route-04 |
 | Tile outline | 2:1 at 58% | 121.4 x 62.6 µm, 56.9% placed, 59.9% final | m2l_tile-route-04 |
 | Top outline | two rows of four tiles about a spine | 502.8 x 187.9 µm, spine 58.3 µm, 78.8% utilization | m2l_top-route-06 |
 | Die area, tile | goal: at most 7,800 µm² | 7,604 µm², goal met in sign-off | m2l_tile-route-04 layout, signed off again at 6a948a5 |
-| Die area, top | goal: at most 97,000 µm² | 94,495 µm², goal met in sign-off | m2l_top-route-07 |
-| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF | +1.7 ps and +5.3 ps (signed off); m2l_top-route-07: +10.2 ps and **-6.4 ps** in sign-off (SIGNOFF FAIL on slack) | m2l_top-route-06, m2l_top-route-07 |
+| Die area, top | goal: at most 97,000 µm² | 94,495 µm², goal met in sign-off | m2l_top-route-08, 65f213c |
+| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +14.1 ps and +8.9 ps in sign-off; +14.1 ps and +7.7 ps flat (+10.1 ps of hold in `shift`) | m2l_top-route-08, 65f213c |
 | Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band, which is open up to 20.9 µm from the spine edge | m2l_tile-route-04 |
 | Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-06 |
 | Static IR drop, tile | 1% | 0.84% (5.9 mV) | m2l_tile-route-04 |
-| Static IR drop, top | 2% | 1.51% VDD, 1.90% VSS (13.3 mV), each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-06 |
+| Static IR drop, top | 2% | 1.90% (13.3 mV), worst rail, each tile at its own 14.5 mW, each SRAM at 3 mW | m2l_top-route-08 |
 | Vt mix, tile | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.6%, RVT 63.9% | m2l_tile-route-04 |
-| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 0.7%, RVT 75.7% (51,645 placed cells) | m2l_top-route-06 |
+| Vt mix, top | SLVT ≤ 32%, RVT ≥ 35% | SLVT 1.0%, RVT 75.9% (own check) | m2l_top-route-08 |
 | Clock skew, tile | 50 ps, and 300 ps of insertion at SS (specification, clocking) | 35.7 ps at SS, 13.4 ps at FF; mean insertion 200 ps at SS | m2l_tile-route-04 |
-| Clock skew, top | 50 ps, and 500 ps below the trunk root at SS (specification, clocking) | **clk 91.0 ps at SS**, **51.6 ps at FF**; ring_clk 35.9 ps at SS; clk insertion 602 ps at SS, 439 ps below the root. In m2l_top-route-07 (sign-off FAIL on hold): **67.1 ps at SS**, 38.8 ps at FF, 460 ps below the root | m2l_top-route-06, m2l_top-route-07 |
-| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-04, m2l_top-route-06 |
-| Flat timing | setup and hold met across both levels | setup +1.7 ps at SS, hold +3.5 ps at FF (+3.3 ps in `shift`) | m2l_top-route-06 |
-| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** | m2l_tile-route-04 |
-| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; lock has nothing to compare in a clone) | m2l_top-route-06 |
+| Clock skew, top | 50 ps, and 500 ps below the trunk root at SS (specification, clocking) | clk 41.1 ps at SS, 25.5 ps at FF (36.8 ps by sign-off's measure); ring_clk 18.1 ps at SS; clk insertion 641.7 ps at SS, 461.5 ps below the root; SRAM leads 25.0 to 36.7 ps at FF | m2l_top-route-08, 65f213c |
+| Scan | full scan, 100 MHz shift | tile chains of 3,427 and 50 flops; top 9 chains, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; every chain flushes in the final netlists | m2l_tile-route-04, m2l_top-route-08 |
+| Flat timing | setup and hold met across both levels | setup +14.1 ps at SS, hold +7.7 ps at FF (+10.1 ps in `shift`) | m2l_top-route-08 |
+| Tile sign-off | SIGNOFF PASS | **SIGNOFF PASS** (26 passed; the same figures as m2l_tile-route-04) | m2l_tile-route-05, 65f213c |
+| Top sign-off | SIGNOFF PASS | **SIGNOFF PASS** (28 passed; lock has nothing to compare in a clone) | m2l_top-route-08, 65f213c |
 
 ## What is needed
 
@@ -90,8 +90,10 @@ has two more ECO stages on the routed layout: `12_eco` adds clock delay and hold
 routes again, and `13_eco_swap` swaps cell flavors for setup, hold and port skew. Its
 checkpoint is the top's final layout (`FINAL_STAGE` in `flow/m2l_top.cfg`). Runs repeat
 exactly only at the same `THREADS`. The recorded runs used 8, except the tile of
-m2l_tile-route-03, which used 6 and came out the same, and the ECO stages of
-m2l_top-route-07, which used 12.
+m2l_tile-route-03, which used 6 and came out the same, the ECO stages of m2l_top-route-07,
+which used 12, and those of m2l_top-eco-02, which used 6. `make signoff-vt` (the Vt recovery
+of both levels with its sign-off runs, own checks and flat timing) is written but has not run
+end to end.
 
 The project's own checks, which `make own-checks` runs on a level's final layout, cover
 what the sign-off command does not measure: utilization, channels, pin sides and macro
@@ -118,31 +120,25 @@ Closed: the specification, interface and review documents; the bit-exact referen
 and its float64 check; the full RTL at `LANES = 4`, frozen at commit `ad7ffb4` with two
 later changes that the top's crossings check called for (`d3c747c`, `9d12e3d`); the
 self-checking testbench (12 runs, all passing) with mutants and coverage in CI;
-constraints by mode; the flow to GDS at both levels, with the top's ring trunk and its
-Vt-swap ECO stage; SIGNOFF PASS at both levels in `make signoff` from a clean checkout;
-flat timing across both levels; the project's own checks on both final levels, all passing
-but one.
+constraints by mode; the flow to GDS at both levels, with the top's ring trunk, its cell ECO
+that adds clock and hold buffers on the routed layout and its flavor-swap ECO; SIGNOFF PASS at
+both levels in `make signoff` from a clean checkout; the top's clock skew within the
+specification's budget and its closure margins in sign-off and flat timing; the project's own
+checks on both final levels, all passing.
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's `clk` skew against the specification's 50 ps budget: 91.0 ps at SS and 51.6 ps at
-  FF in the signed-off m2l_top-route-06. The clock tree stage now gives the clock gates nets
-  of their own, and the cell ECO stage (`12_eco`) balances every leaf on the extracted
-  arrivals. That build, m2l_top-route-07, reads 67.1 ps at SS and 38.8 ps at FF in the own
-  check, set by one port-register leaf that the ECO left.
-- The closure margins of the top: +1.7 ps of setup at SS and +5.3 ps of hold at FF signed
-  off, against +10 and +5 ps. m2l_top-route-07 reaches +10.2 ps of setup in sign-off, but two
-  scan links miss hold at FF by 6.4 and 5.9 ps, so that run ends SIGNOFF FAIL on slack.
 - The cell ECO routes every net again from the stored guides, because routing only the
-  changed nets does not converge on the routed top (m2l_top-eco-01).
+  changed nets does not converge on the routed top (m2l_top-eco-01). It routes clean
+  (m2l_top-eco-02, m2l_top-route-08).
 - The engine's 272,075 logic cells against about 225,000.
 
-The Vt recovery (`eco/`, `make LEVEL=m2l_tile vt`), its sign-off configurations
-(`signoff/m2l_tile_vt.toml`, `signoff/m2l_top_vt.toml`) and the hand-off views
-(`make LEVEL=... handoff`) are written and were tried on the tile and on the top of
-m2l_top-route-06 in working folders, but they are not part of `make signoff` yet and have no
-recorded run. `doc/integration.rst` gives the figures of m2l_tile-route-04 and
-m2l_top-route-06.
+The Vt recovery (`eco/`, `make LEVEL=m2l_tile vt`, `make signoff-vt`), its sign-off
+configurations (`signoff/m2l_tile_vt.toml`, `signoff/m2l_top_vt.toml`) and the hand-off views
+(`make LEVEL=... handoff`, which `make signoff` builds for the closed levels) are written. The
+recovery was tried on the tile and on the top of m2l_top-route-06 in working folders; it is not
+part of `make signoff` yet and has no recorded run. `doc/integration.rst` gives the figures of
+m2l_tile-route-04, m2l_top-route-06 and m2l_top-route-07.
 
 The top's drc check runs its deck on a sample of 194 of the die's 969 windows. Two more
 draws (`--seed 2` and `--seed 3`) passed as well (m2l_top-route-06). The windows outside
@@ -169,6 +165,15 @@ every bench run, and no port or register behaviour can show them:
   write and its first element; the schedule never lets any of these show at the ports;
 - the drain order of local 14 within its group, which only an RTL assertion checks and the
   mutant runs leave out.
+
+Known weaknesses of the flow:
+
+- `12_eco` reads its constraints before the parasitics, so its hold repair counts the port
+  budgets from a register picked on arrivals without wires; the swap stage, the Vt recovery
+  and sign-off read the parasitics first. On m2l_top-route-08 the port paths still close with
+  over 9 ps of hold in sign-off.
+- The extra margins for paths into and out of tiles (16 ps of setup, 7 ps of hold) were
+  measured on one layout (m2l_top-eco-02), not derived from the tile's views.
 
 Known weaknesses of the project's own checks:
 

@@ -9,12 +9,12 @@ you integrate each one separately, with its ports, clocks, resets, ring and scan
 chains. The ports, formats and registers are described in *Columnar-M2L interface*, and
 the sizes and budgets are derived in *Columnar-M2L specification*.
 
-Each measured figure in this guide names the run that produced it. The records of those runs are
-in ``runs/``. The signed-off runs are m2l_tile-route-05 and m2l_top-route-08, which ``make
-signoff`` built from a clean checkout at commit 65f213c (see Sign-off status). Many figures below still
-come from m2l_tile-route-04 and m2l_top-route-06, built at commit 986f6dc, and each says so.
-Views that you build from a later commit come from a later run, and you should compare them
-with that run's record.
+Each measured figure in this guide names the run that produced it. The records of those
+runs are in ``runs/``. The signed-off runs are m2l_tile-route-05 and m2l_top-route-08, which
+``make signoff`` built from a clean checkout at commit 65f213c (see Sign-off status). Many
+figures below still come from m2l_tile-route-04 and m2l_top-route-06, built at commit
+986f6dc, and each says so. Views that you build from a later commit come from a later run,
+and you should compare them with that run's record.
 
 Views
 =====

@@ -26,7 +26,8 @@ What changed against m2l_top-route-07
   read +13.2 ps at FF before repair, and routed to -6.4 ps in m2l_top-route-07. With the
   moved node it read +1.2 ps: the tap buffer of column 3 now sees the 9.6 ps of wire and the
   slew that ``clk_tap3`` saw. The rest of the difference, about 7 ps, is a clock net that the
-  router wired shorter.
+  router wired shorter. The script stops with an error on a move whose net is not in the
+  SPEF, or whose pin has no node in the net; both were tried on this layout's SPEF.
 * Registers on a leaf net that also clocks buffers get a delay chain split off the net. The
   one such net, ``clknet_3_0__leaf_clk_spine0_net`` with ``mom_data_q[50]``, got two delay
   buffers.

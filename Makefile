@@ -249,11 +249,14 @@ session:
 bumps: $(BUILD_DIR)/4_pdn.odb
 	$(call run_stage,bumps,CHECK_DB=$(BUILD_DIR)/4_pdn.odb $(call openroad,scripts/bump_sites.tcl))
 
-# Hand-off views of one level: GDS, LEF, Liberty, netlist, SPEF and SDC. HANDOFF_SOURCE and
-# HANDOFF_STAGE, given on the command line, hand off another build of the level.
+# Hand-off views of one level: GDS, LEF, Liberty, netlist, SPEF and SDC of the recovered
+# layout, whose sessions read the recovered tile's views. HANDOFF_SOURCE, HANDOFF_STAGE and
+# HANDOFF_ENV, given on the command line, hand off another build of the level: the closed one
+# with HANDOFF_SOURCE=build/LEVEL HANDOFF_STAGE=its final stage HANDOFF_ENV=
 .PHONY: handoff
-HANDOFF_SOURCE := $(BUILD_DIR)
-HANDOFF_STAGE := $(FINAL_STAGE)
+HANDOFF_SOURCE := build/$(LEVEL)_vt
+HANDOFF_STAGE := vt_recover
+HANDOFF_ENV = $(VT_ENV)
 HANDOFF_DIR := build/handoff/$(LEVEL)
 HANDOFF_WORK := build/handoff/work/$(LEVEL)
 HANDOFF_DB := $(HANDOFF_SOURCE)/$(HANDOFF_STAGE).odb
@@ -271,7 +274,7 @@ handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_FILES)) scripts/write_handoff_rea
 define handoff_run
 	@mkdir -p $(HANDOFF_WORK)/logs
 	@echo "[$(LEVEL)] handoff $(1): running, log $(HANDOFF_WORK)/logs/$(1).log"
-	@if BUILD_DIR=$(HANDOFF_WORK) $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1; then \
+	@if BUILD_DIR=$(HANDOFF_WORK) $(HANDOFF_ENV) $(2) > $(HANDOFF_WORK)/logs/$(1).log 2>&1; then \
 	  echo "[$(LEVEL)] handoff $(1): done"; \
 	else \
 	  tail -n 30 $(HANDOFF_WORK)/logs/$(1).log; \
@@ -351,19 +354,30 @@ own-checks: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_band.tcl)),true)
 	@failed=$$(cat $(OWN_DIR)/*.verdict | grep -c FAIL || true); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
 
-# Every level from a clean checkout to GDS, then the sign-off runs and the own checks. The
-# tile's sign-off run goes alongside the top's flow, and the top's bump sites are drawn
-# again from its grid before its run.
-.PHONY: signoff
+# Every level from a clean checkout: the closed levels with their sign-off runs, own checks and
+# flat timing, then the recovered levels in the same way, then the hand-off views of the
+# recovered levels
+.PHONY: signoff signoff-closed
 SIGNOFF_JOBS ?= 8
 TILE_SIGNOFF_JOBS ?= 4
 signoff:
-	$(MAKE) --no-print-directory LEVEL=m2l_tile handoff
+	status=0; \
+	$(MAKE) --no-print-directory signoff-closed || status=1; \
+	$(MAKE) --no-print-directory signoff-vt || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_tile handoff || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top handoff || status=1; \
+	exit $$status
+
+# The closed levels to GDS, then their sign-off runs and own checks. The tile's sign-off run
+# goes alongside the top's flow, and the top's bump sites are drawn again from its grid before
+# its run.
+signoff-closed:
+	$(MAKE) --no-print-directory LEVEL=m2l_tile gds spef views
 	@mkdir -p build/logs
 	status=0; \
 	signoff run signoff/m2l_tile.toml -j $(TILE_SIGNOFF_JOBS) --record > build/logs/signoff_m2l_tile.log 2>&1 & \
 	tile_run=$$!; \
-	$(MAKE) --no-print-directory LEVEL=m2l_top handoff bumps || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top gds spef bumps || status=1; \
 	wait $$tile_run || status=1; \
 	tail -n 40 build/logs/signoff_m2l_tile.log; \
 	signoff run signoff/m2l_top.toml -j $(SIGNOFF_JOBS) --record || status=1; \

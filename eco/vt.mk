@@ -29,6 +29,9 @@ VT_LEVEL_LIBS_SS :=
 VT_LEVEL_LIBS_FF :=
 VT_LEVEL_LIBS_TT :=
 VT_LEVEL_GDS :=
+VT_TILE_MASTER :=
+VT_TILE_SETUP_EXTRA := 0
+VT_TILE_HOLD_EXTRA := 0
 else
 VT_KEEP_PORT_PATHS := 0
 VT_FREE_PORTS :=
@@ -37,9 +40,14 @@ VT_LEVEL_LIBS_SS := $(VT_TILE_DIR)/views/m2l_tile_ss.lib
 VT_LEVEL_LIBS_FF := $(VT_TILE_DIR)/views/m2l_tile_ff.lib
 VT_LEVEL_LIBS_TT := $(VT_TILE_DIR)/views/m2l_tile_tt.lib
 VT_LEVEL_GDS := $(VT_TILE_DIR)/$(VT_STAGE).gds
+# Paths into and out of tiles keep the extra margins of the top's swap ECO
+VT_TILE_MASTER := $(FLOORPLAN_TILE_MASTER)
+VT_TILE_SETUP_EXTRA := $(ECO_TILE_SETUP_EXTRA)
+VT_TILE_HOLD_EXTRA := $(ECO_TILE_HOLD_EXTRA)
 endif
 VT_SETTINGS = VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE) \
-  VT_KEEP_PORT_PATHS=$(VT_KEEP_PORT_PATHS) VT_FREE_PORTS=$(VT_FREE_PORTS)
+  VT_KEEP_PORT_PATHS=$(VT_KEEP_PORT_PATHS) VT_FREE_PORTS=$(VT_FREE_PORTS) VT_TILE_MASTER=$(VT_TILE_MASTER) \
+  VT_TILE_SETUP_EXTRA=$(VT_TILE_SETUP_EXTRA) VT_TILE_HOLD_EXTRA=$(VT_TILE_HOLD_EXTRA)
 
 # The recovered top reads the recovered tile's views, and the closed top the closed tile's
 VT_LEVEL_VIEWS := $(VT_LEVEL_LEFS) $(VT_LEVEL_LIBS_SS) $(VT_LEVEL_LIBS_FF)

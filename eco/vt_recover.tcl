@@ -6,7 +6,10 @@ set stage $::env(VT_STAGE)
 set setup_margin $::env(VT_SETUP_MARGIN)
 set hold_margin $::env(VT_HOLD_MARGIN)
 set batch_size $::env(VT_BATCH_SIZE)
-foreach name {setup_margin hold_margin} {
+set tile_setup_extra $::env(VT_TILE_SETUP_EXTRA)
+set tile_hold_extra $::env(VT_TILE_HOLD_EXTRA)
+set tile_master $::env(VT_TILE_MASTER)
+foreach name {setup_margin hold_margin tile_setup_extra tile_hold_extra} {
   if {![string is double -strict [set $name]]} {
     error "vt: the $name is '[set $name]', not a number of ps"
   }
@@ -90,13 +93,42 @@ proc print_figures {label figures} {
 set before [measure]
 print_figures closed $before
 
-# List the endpoints under a margin at one corner, each with its slack in ps
-proc endpoints_under {corner delay margin} {
+# Return 1 if a path runs into or out of a hardened tile, through a pin of an instance of the
+# tile master
+proc on_tile {pins} {
+  if {$::tile_master eq ""} {
+    return 0
+  }
+  foreach pin $pins {
+    if {![$pin is_top_level_port]
+        && [string match $::tile_master [get_name [get_lib_cells -of_objects [$pin instance]]]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# List the endpoints under a margin at one corner, each with its slack in ps. A path into or out
+# of a tile is held to extra ps more, as in the top's swap ECO: the tile's timing view holds its
+# own clock and data delays without the top's on-chip variation, which flat timing applies. Its
+# slack is listed less the extra, so that every listed slack is held to the same margin. The
+# worst slack as the timer reads it goes to ::timer_worst.
+proc endpoints_under {corner delay margin extra} {
   set found [dict create]
-  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -slack_max $margin \
+  set ::timer_worst 1e30
+  foreach path_end [find_timing_paths -path_delay $delay -scenes $corner -slack_max [expr {$margin + $extra}] \
       -group_path_count 1000000 -endpoint_path_count 1] {
     set endpoint [get_full_name [$path_end pin]]
     set slack [sta::time_sta_ui [$path_end slack]]
+    if {$slack < $::timer_worst} {
+      set ::timer_worst $slack
+    }
+    if {$extra > 0 && [on_tile [[$path_end path] pins]]} {
+      set slack [expr {$slack - $extra}]
+    }
+    if {$slack >= $margin} {
+      continue
+    }
     if {![dict exists $found $endpoint] || $slack < [dict get $found $endpoint]} {
       dict set found $endpoint $slack
     }
@@ -105,37 +137,38 @@ proc endpoints_under {corner delay margin} {
 }
 
 # List the endpoints under a margin as endpoints_under does, once the timer's worst slack agrees
-# with the list. After many incremental updates the worst slack was seen to lie 300 ps and more
-# below every listed path, and a full update then brought the two together again.
-proc checked_endpoints {corner delay margin} {
+# with the paths found. After many incremental updates the worst slack was seen to lie 300 ps and
+# more below every listed path, and a full update then brought the two together again.
+proc checked_endpoints {corner delay margin extra} {
   for {set round 0} {$round < 2} {incr round} {
-    set under [endpoints_under $corner $delay $margin]
+    set under [endpoints_under $corner $delay $margin $extra]
     set worst [sta::time_sta_ui [sta::worst_slack_scene [sta::find_scene $corner] $delay]]
-    set listed [expr {[dict size $under] ? [tcl::mathfunc::min {*}[dict values $under]] : 1e30}]
-    if {($worst >= $margin && $listed == 1e30) || abs($worst - $listed) < 1e-3} {
+    set listed $::timer_worst
+    if {($worst >= $margin + $extra && $listed == 1e30) || abs($worst - $listed) < 1e-3} {
       return $under
     }
-    puts [format "vt: the worst %s slack at %s is %.2f ps, and the worst listed under %s ps is %s; timing again in full" \
-      $delay $corner $worst $margin [expr {$listed == 1e30 ? "none" : [format %.2f $listed]}]]
+    puts [format "vt: the worst %s slack at %s is %.2f ps, and the worst path under %s ps reads %s; timing again in full" \
+      $delay $corner $worst [expr {$margin + $extra}] [expr {$listed == 1e30 ? "none" : [format %.2f $listed]}]]
     sta::delays_invalid
   }
   error "vt: the timer's worst $delay slack at $corner and its paths disagree after a full update"
 }
 
 # An endpoint that the closed layout already has under a margin must keep its own slack
-set setup_floors [checked_endpoints ss max $setup_margin]
-set hold_floors [checked_endpoints ff min $hold_margin]
+set setup_floors [checked_endpoints ss max $setup_margin $tile_setup_extra]
+set hold_floors [checked_endpoints ff min $hold_margin $tile_hold_extra]
 puts "vt: [dict size $setup_floors] endpoints under the setup margin of $setup_margin ps at SS\
-  and [dict size $hold_floors] under the hold margin of $hold_margin ps at FF keep their slack"
+  and [dict size $hold_floors] under the hold margin of $hold_margin ps at FF keep their slack\
+  (paths through a tile pin: $tile_setup_extra and $tile_hold_extra ps more)"
 
 # Return what a batch broke: endpoints under their floor, and slew or capacitance violations
 # beyond those of the closed layout. The worst slack of each check is kept for the progress
 # lines.
 proc batch_misses {} {
   set misses {}
-  foreach {check corner delay margin floors} [list setup ss max $::setup_margin $::setup_floors \
-      hold ff min $::hold_margin $::hold_floors] {
-    set under [checked_endpoints $corner $delay $margin]
+  foreach {check corner delay margin extra floors} [list setup ss max $::setup_margin $::tile_setup_extra \
+      $::setup_floors hold ff min $::hold_margin $::tile_hold_extra $::hold_floors] {
+    set under [checked_endpoints $corner $delay $margin $extra]
     set ::worst($check) [expr {[dict size $under] ? [format %.2f [tcl::mathfunc::min {*}[dict values $under]]] \
       : "over $margin"}]
     dict for {endpoint slack} $under {
@@ -407,7 +440,8 @@ close $file
 set file [open $reports/$stage.rpt w]
 puts $file "level $level"
 puts $file "start $::env(VT_START_DB)"
-puts $file "margins setup $setup_margin ps at SS, hold $hold_margin ps at FF, batch size $batch_size"
+puts $file "margins setup $setup_margin ps at SS, hold $hold_margin ps at FF, paths through a tile pin\
+  $tile_setup_extra and $tile_hold_extra ps more, batch size $batch_size"
 puts $file [format "%-22s %12s %12s" figure closed recovered]
 foreach {key label} {setup_ss "setup SS (ps)" tns_ss "TNS SS (ps)" hold_ff "hold FF (ps)" \
     leakage_ss "leakage SS (uW)" leakage_ff "leakage FF (uW)" cell_leakage_ss "cells, SS (uW)" \

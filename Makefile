@@ -336,22 +336,32 @@ $(HANDOFF_DIR)/$(LEVEL).%.sdc: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_SDC_SCRIP
 	@mkdir -p $(@D)
 	cp $(HANDOFF_WORK)/$(LEVEL).$*.sdc $@
 
-# The project's own checks on a level's final layout, each kept going past a failure
+# The project's own checks on a level's final layout, each kept going past a failure. OWN_SOURCE,
+# OWN_STAGE, OWN_TILE_NETLIST, OWN_DIR and OWN_ENV, given on the command line, check another
+# build of the level, as make signoff-vt does for the recovered levels.
 .PHONY: own-checks
+OWN_SOURCE := $(BUILD_DIR)
+OWN_STAGE := $(FINAL_STAGE)
+OWN_TILE_NETLIST := $(TILE_DIR)/11_final.v
 OWN_DIR := build/own_checks/$(LEVEL)
-own_check = mkdir -p $(OWN_DIR); if $(2) > $(OWN_DIR)/$(1).log 2>&1; then echo PASS > $(OWN_DIR)/$(1).verdict; \
+OWN_ENV :=
+OWN_DB := $(OWN_SOURCE)/$(OWN_STAGE).odb
+OWN_SPEF := $(OWN_SOURCE)/$(OWN_STAGE).spef
+OWN_NETLISTS := $(OWN_SOURCE)/$(OWN_STAGE).v $(if $(LEVEL_VIEWS),$(OWN_TILE_NETLIST))
+own_check = mkdir -p $(OWN_DIR); if $(OWN_ENV) $(2) > $(OWN_DIR)/$(1).log 2>&1; then echo PASS > $(OWN_DIR)/$(1).verdict; \
   else echo FAIL > $(OWN_DIR)/$(1).verdict; tail -n 5 $(OWN_DIR)/$(1).log; fi; \
   echo "[$(LEVEL)] $(1): $$(cat $(OWN_DIR)/$(1).verdict)"
-own-checks: $(BUILD_DIR)/$(FINAL_STAGE).odb
+own-checks: $(OWN_DB)
 	@rm -f $(OWN_DIR)/*.verdict
-	@$(call own_check,floorplan,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_floorplan.tcl))
-	@$(call own_check,macros,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_macros.tcl))
-	@$(call own_check,vt_mix,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_vt.tcl))
-	@$(call own_check,clock_tree_ss,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE).spef CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
-	@$(call own_check,clock_tree_ff,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb CHECK_SPEF=$(BUILD_DIR)/$(FINAL_STAGE).spef CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
-	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL) $(BUILD_DIR)/$(FINAL_STAGE).v $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
-	@$(call own_check,scan_flush,FLUSH_TILES=all bash tests/gatesim/run_flush.sh $(LEVEL) $(BUILD_DIR)/$(FINAL_STAGE).v $(BUILD_DIR)/scan_chains.tsv $(if $(LEVEL_VIEWS),$(TILE_DIR)/11_final.v))
-	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(call openroad,scripts/check_band.tcl)),true)
+	@echo "[$(LEVEL)] own checks on $(OWN_DB), logs in $(OWN_DIR)"
+	@$(call own_check,floorplan,CHECK_DB=$(OWN_DB) $(call openroad,scripts/check_floorplan.tcl))
+	@$(call own_check,macros,CHECK_DB=$(OWN_DB) $(call openroad,scripts/check_macros.tcl))
+	@$(call own_check,vt_mix,CHECK_DB=$(OWN_DB) $(call openroad,scripts/check_vt.tcl))
+	@$(call own_check,clock_tree_ss,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) CHECK_CORNER=ss $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,clock_tree_ff,CHECK_DB=$(OWN_DB) CHECK_SPEF=$(OWN_SPEF) CHECK_CORNER=ff $(call openroad,scripts/check_clock_tree.tcl))
+	@$(call own_check,reset_xcheck,bash tests/gatesim/run_reset_xcheck.sh $(LEVEL) $(OWN_NETLISTS))
+	@$(call own_check,scan_flush,FLUSH_TILES=all bash tests/gatesim/run_flush.sh $(LEVEL) $(OWN_SOURCE)/$(OWN_STAGE).v $(BUILD_DIR)/scan_chains.tsv $(if $(LEVEL_VIEWS),$(OWN_TILE_NETLIST)))
+	@$(if $(filter m2l_tile,$(LEVEL)),$(call own_check,band,CHECK_DB=$(OWN_DB) $(call openroad,scripts/check_band.tcl)),true)
 	@failed=$$(cat $(OWN_DIR)/*.verdict | grep -c FAIL || true); echo "[$(LEVEL)] own checks: $$failed failed"; [[ $$failed -eq 0 ]]
 
 # Every level from a clean checkout: the closed levels with their sign-off runs, own checks and
@@ -389,6 +399,10 @@ signoff-closed:
 # first, its views, the top on them, the two sign-off runs, the recovery's own checks and flat
 # timing across the recovered levels
 .PHONY: signoff-vt
+vt_own = OWN_SOURCE=build/$(1)_vt OWN_STAGE=vt_recover OWN_DIR=build/own_checks/$(1)_vt \
+  OWN_TILE_NETLIST=build/m2l_tile_vt/vt_recover.v
+vt_views_env = LEVEL_LEFS=$(1)/m2l_tile.lef LEVEL_LIBS_SS=$(1)/m2l_tile_ss.lib LEVEL_LIBS_FF=$(1)/m2l_tile_ff.lib \
+  LEVEL_LIBS_TT=$(1)/m2l_tile_tt.lib
 signoff-vt:
 	$(MAKE) --no-print-directory LEVEL=m2l_tile vt
 	@mkdir -p build/logs
@@ -401,6 +415,10 @@ signoff-vt:
 	signoff run signoff/m2l_top_vt.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_tile vt-checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_top vt-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_tile own-checks $(call vt_own,m2l_tile) || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top own-checks $(call vt_own,m2l_top) \
+	  OWN_ENV='$(call vt_views_env,build/m2l_tile_vt/views) FLUSH_TILE_CHAINS=build/m2l_tile/scan_chains.tsv' \
+	  || status=1; \
 	FLAT_TILE_DIR=build/signoff/m2l_tile_vt FLAT_TOP_DIR=build/signoff/m2l_top_vt FLAT_OUT=build/flatsta_vt \
 	  bash scripts/flat_sta.sh || status=1; \
 	exit $$status

@@ -415,6 +415,8 @@ signoff-vt:
 	signoff run signoff/m2l_top_vt.toml -j $(SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_tile vt-checks || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_top vt-checks || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_tile vt-leakage || status=1; \
+	$(MAKE) --no-print-directory LEVEL=m2l_top vt-leakage || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_tile own-checks $(call vt_own,m2l_tile) || status=1; \
 	$(MAKE) --no-print-directory LEVEL=m2l_top own-checks $(call vt_own,m2l_top) \
 	  OWN_ENV='$(call vt_views_env,build/m2l_tile_vt/views) FLUSH_TILE_CHAINS=build/m2l_tile/scan_chains.tsv' \

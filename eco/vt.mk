@@ -67,9 +67,9 @@ VT_ENDPOINT_RUNS := func_ss func_ff shift_ss shift_ff
 
 # Every run of the recovery logs into its own folder
 $(VT_DIR)/%: BUILD_DIR := $(VT_DIR)
-vt vt-checks vt-faults: BUILD_DIR := $(VT_DIR)
+vt vt-checks vt-faults vt-leakage: BUILD_DIR := $(VT_DIR)
 
-.PHONY: vt vt-checks vt-faults
+.PHONY: vt vt-checks vt-faults vt-leakage
 vt: $(VT_DIR)/$(VT_STAGE).odb $(VT_DIR)/$(VT_STAGE).gds $(VT_DIR)/$(VT_STAGE).spef \
   $(if $(filter m2l_tile,$(LEVEL)),$(VT_DIR)/views/$(LEVEL).lef $(VT_DIR)/views/$(LEVEL)_tt.lib)
 	@echo "[$(LEVEL)] vt: recovered layout in $(VT_DIR)"
@@ -143,6 +143,16 @@ vt-checks: $(if $(VT_CHECK_DB),,$(VT_DIR)/$(VT_STAGE).odb $(VT_DIR)/$(VT_STAGE).
 	@$(call vt_endpoints,shift,ff)
 	@passed=$$(cat $(VT_CHECK_DIR)/*.verdict 2>/dev/null | grep -c PASS || true); \
 	  echo "[$(LEVEL)] vt checks: $$passed of 5 passed"; [[ $$passed -eq 5 ]]
+
+# Leakage at TT and SS and the flavor shares of the closed and the recovered layout, for the
+# run record
+vt-leakage: $(VT_DIR)/$(VT_STAGE).odb
+	@mkdir -p $(VT_DIR)/reports
+	$(call run_stage,leakage_closed,$(VT_ENV) LEAKAGE_DB=$(VT_START_DB) LEAKAGE_OUT=$(VT_DIR)/reports/leakage_closed.txt \
+	  $(call openroad,eco/report_leakage.tcl))
+	$(call run_stage,leakage_recovered,$(VT_ENV) LEAKAGE_DB=$(VT_DIR)/$(VT_STAGE).odb \
+	  LEAKAGE_OUT=$(VT_DIR)/reports/leakage_recovered.txt $(call openroad,eco/report_leakage.tcl))
+	@paste $(VT_DIR)/reports/leakage_closed.txt $(VT_DIR)/reports/leakage_recovered.txt
 
 # Fault runs of the checks, on damaged copies of the recovered layout
 vt-faults: $(VT_DIR)/$(VT_STAGE).odb $(VT_DIR)/$(VT_STAGE).spef $(VT_ENDPOINT_RUNS:%=$(VT_DIR)/checks/closed_%.tsv)

@@ -154,6 +154,15 @@ vt-leakage: $(VT_DIR)/$(VT_STAGE).odb
 	  LEAKAGE_OUT=$(VT_DIR)/reports/leakage_recovered.txt $(call openroad,eco/report_leakage.tcl))
 	@paste $(VT_DIR)/reports/leakage_closed.txt $(VT_DIR)/reports/leakage_recovered.txt
 
+# Layout picture of the recovered level
+.PHONY: vt-image
+vt-image: runs/$(LEVEL)_vt.png
+runs/$(LEVEL)_vt.png: BUILD_DIR := $(VT_DIR)
+runs/$(LEVEL)_vt.png: $(VT_DIR)/$(VT_STAGE).odb flow/save_image.tcl
+	$(call run_stage,vt_image,IMAGE_STAGE=$(VT_STAGE) IMAGE_FILE=$(VT_DIR)/vt_full.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/save_image.tcl)
+	magick $(VT_DIR)/vt_full.png -resize $(IMAGE_WIDTH)x -colors 64 -strip $@
+
 # Fault runs of the checks, on damaged copies of the recovered layout
 vt-faults: $(VT_DIR)/$(VT_STAGE).odb $(VT_DIR)/$(VT_STAGE).spef $(VT_ENDPOINT_RUNS:%=$(VT_DIR)/checks/closed_%.tsv)
 	bash eco/vt_faults.sh

@@ -10,11 +10,12 @@ chains. The ports, formats and registers are described in *Columnar-M2L interfac
 the sizes and budgets are derived in *Columnar-M2L specification*.
 
 Each measured figure in this guide names the run that produced it. The records of those
-runs are in ``runs/``. The signed-off runs are m2l_tile-route-05 and m2l_top-route-08, which
-``make signoff`` built from a clean checkout at commit 65f213c (see Sign-off status). Many
-figures below still come from m2l_tile-route-04 and m2l_top-route-06, built at commit
-986f6dc, and each says so. Views that you build from a later commit come from a later run,
-and you should compare them with that run's record.
+runs are in ``runs/``. The delivered levels are the recovered ones, m2l_tile-vt-01 and
+m2l_top-vt-01: the closed layouts of m2l_tile-route-05 and m2l_top-route-08 with cells swapped
+to slower flavors, and nothing else changed (see Sign-off status). Figures of the outline,
+pins and scan chains come from the closed runs, since the recovery's frozen check finds them
+unchanged. Views that you build from a later commit come from a later run, and you should
+compare them with that run's record.
 
 Views
 =====
@@ -26,9 +27,11 @@ You build the views of both levels with make, tile first:
    make LEVEL=m2l_tile handoff THREADS=8
    make LEVEL=m2l_top handoff THREADS=8
 
-Each target runs the flow stages whose inputs have changed, and then copies the views
-into ``build/handoff/m2l_tile/`` or ``build/handoff/m2l_top/``. The recorded runs used
-eight threads, and a run repeats exactly only at the same thread count.
+Each target runs the flow stages whose inputs have changed: the closed level to GDS, its
+Vt recovery (the top's on the recovered tile's views), and the views, which it copies into
+``build/handoff/m2l_tile/`` or ``build/handoff/m2l_top/``. The recorded runs used eight
+threads, and a run repeats exactly only at the same thread count. ``make signoff`` builds
+both sets of views at its end.
 
 .. list-table:: Views of the engine, in ``build/handoff/m2l_top/``
    :header-rows: 1
@@ -39,7 +42,8 @@ eight threads, and a run repeats exactly only at the same thread count.
      - Contents
    * - Layout
      - ``m2l_top.gds``
-     - The routed engine with the cell layouts merged in, tiles included
+     - The routed engine after the Vt recovery, with the cell layouts merged in, tiles
+       included
    * - Abstract
      - ``m2l_top.lef``
      - Outline, signal pins on M4, ``VDD`` and ``VSS`` pins on M9, and obstructions on M1
@@ -91,7 +95,7 @@ The SRAM views are typical only. Both SS and FF therefore read the same SRAM tim
 derated by 10% (0.90 early, 1.10 late) where the other cells and wires get 5%. All top
 timing figures in this guide, and the engine's timing models at all three corners, are
 estimates for that reason. Power and IR drop are estimates as well, because each SRAM
-counts as 3 mW. The tile contains no SRAM, and its figures rest on the kit's views alone.
+counts as its typical view's power plus 3 mW. The tile contains no SRAM, and its figures rest on the kit's views alone.
 
 Placement
 =========
@@ -99,8 +103,8 @@ Placement
 Outline and pins
 ----------------
 
-The engine is 502.848 x 187.920 µm (m2l_top-route-06). Two rows of four tiles, each
-121.392 x 62.640 µm (m2l_tile-route-04), lie north and south of a spine 58.32 µm high,
+The engine is 502.848 x 187.920 µm (m2l_top-route-08). Two rows of four tiles, each
+121.392 x 62.640 µm (m2l_tile-route-05), lie north and south of a spine 58.32 µm high,
 with channels of 4.32 µm between neighbouring tiles. The engine keeps its cells
 2.16 µm inside its outline.
 
@@ -111,7 +115,7 @@ from the west edge and ``loc_tready`` enters on the east edge. Each signal pin i
 shape 0.288 µm deep at the edge of the outline. The pins follow one another at a pitch of
 0.192 µm, centred on the engine's mid-height.
 
-.. list-table:: Signal pins, in order from south to north (m2l_top-route-06)
+.. list-table:: Signal pins, in order from south to north (m2l_top-route-08)
    :header-rows: 1
    :widths: 10 60 10 20
 
@@ -163,7 +167,7 @@ the same position in each.
 Clocks
 ======
 
-.. list-table:: Clocks (mean arrival and skew from m2l_top-route-06)
+.. list-table:: Clocks (mean arrival and skew from m2l_top-vt-01, own clock-tree check)
    :header-rows: 1
    :widths: 12 14 12 18 22 22
 
@@ -171,30 +175,29 @@ Clocks
      - Period, ``func``
      - Period, ``shift``
      - Uncertainty, setup and hold
-     - Mean arrival at the top's registers, SS
+     - Mean arrival at the top's registers
      - Skew over the top's registers
    * - ``clk``
      - 1,000 ps
      - 10 ns
      - 30 ps and 8 ps
-     - 602.2 ps
-     - 91.0 ps at SS, 51.6 ps at FF
+     - 641.7 ps at SS, 345.5 ps at FF
+     - 41.1 ps at SS, 25.5 ps at FF
    * - ``ring_clk``
      - 10 ns
      - 10 ns
      - 300 ps and 8 ps
-     - 476.0 ps
-     - 35.9 ps at SS
+     - 491.9 ps at SS, 274.5 ps at FF
+     - 18.1 ps at SS, 10.7 ps at FF
 
 Both clock pins are on the west edge. The insertion delay of ``clk`` is the mean arrival
 at the top's registers in the table. The engine's port budgets count from that
 mean arrival, not from the edge at the pin. Build the chip's tree so that it reaches the
 engine's ``clk`` pin earlier, by that insertion delay, than the chip registers that
-exchange data with the engine. The mean arrival at FF is not recorded, so take the pin's
-clock-tree delay at FF from the FF timing view.
+exchange data with the engine: 641.7 ps at SS and 345.5 ps at FF.
 
-Inside the engine each port register is clocked within 50 ps of the mean arrival. The
-worst in m2l_top-route-06 was ``mom_data_q[50]``, 45.8 ps ahead at SS. The uncertainty
+Inside the engine each port register is clocked within 50 ps of the mean arrival; sign-off
+reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-01). The uncertainty
 of ``clk`` stands for the jitter and for the chip's tree ahead of the pin. The skew
 between the engine's pin and the chip's interface registers must therefore fit inside
 the 30 ps of setup and 8 ps of hold uncertainty.
@@ -312,8 +315,11 @@ with yours, because the inside figures assume these.
 Power and IR drop
 =================
 
-The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It drew 208.3 mW at TT
-on the sustained workload, tiles included (m2l_top-route-06).
+The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It draws 206.2 mW at TT
+on the sustained workload, tiles included, of which 1.18 mW is leakage (m2l_top-vt-01). The
+closed engine drew 208.6 mW (m2l_top-route-08). Leakage rises about ten times from TT to SS:
+the top's own logic cells leak 14.2 µW at TT and 149.7 µW at SS, each tile's 9.7 µW and
+101.1 µW (m2l_top-vt-01, m2l_tile-vt-01).
 
 Bump sites
 ----------
@@ -328,8 +334,8 @@ from the top's grid into ``signoff/m2l_top.bumps.toml``:
    make LEVEL=m2l_top bumps
 
 The file lists, for each rail, the points at which the pads meet the straps, as layer, x
-and y in µm. It holds 48 ``VDD`` sites (336 points) and 44 ``VSS`` sites (300 points), as
-in m2l_top-route-04. The western column of ``VDD`` sites is centred 7.36 µm from the west
+and y in µm. It holds 48 ``VDD`` sites (336 points) and 44 ``VSS`` sites (300 points), the
+points at which the top's IR analysis fed the engine (m2l_top-vt-01). The western column of ``VDD`` sites is centred 7.36 µm from the west
 edge, so its pads reach 0.64 µm beyond the outline. The top's IR analysis fed the engine
 at all of these sites, so the figures below hold only when the chip connects a bump to
 each of them.
@@ -350,15 +356,15 @@ engine. The drops of the two levels add, and the limit is split between them.
      - Run
    * - Top, from the bump sites to the tile pins and spine cells
      - 2%
-     - 1.51% on ``VDD``, 1.90% on ``VSS`` (13.3 mV)
-     - m2l_top-route-06
+     - 1.48% on ``VDD``, 1.87% on ``VSS`` (13.1 mV)
+     - m2l_top-vt-01
    * - Tile, from its M6 pins to its cells
      - 1%
-     - 0.84% on ``VDD`` (5.9 mV)
-     - m2l_tile-route-04
+     - 0.84% on ``VDD`` (5.85 mV), 0.82% on ``VSS``
+     - m2l_tile-vt-01
 
-The top's run loaded each tile with the tile's 14.5 mW (m2l_tile-route-04) and each
-SRAM with 3 mW. The 3% leaves nothing to the chip. The drop ahead of the bump sites, in
+The top's run loaded each tile with the recovered tile's 14.25 mW (m2l_tile-vt-01) and each
+SRAM with its typical view's power plus 3 mW. The 3% leaves nothing to the chip. The drop ahead of the bump sites, in
 the package, the bumps and any chip wiring that feeds them, is the chip's own. It lies
 outside the engine's 3%, and the chip must budget it separately.
 
@@ -381,22 +387,26 @@ the east edge.
      - Run
    * - 0 to 7
      - ``clk``
-     - Up to 4,381, each with a tile's 3,427
-     - m2l_top-route-06, m2l_tile-route-04
+     - 4,381, chain 3 4,374, each with a tile's 3,427
+     - m2l_top-route-08, m2l_tile-route-05
    * - 8
      - ``ring_clk``
      - 466, with each tile's 50
-     - m2l_top-route-06, m2l_tile-route-04
+     - m2l_top-route-08, m2l_tile-route-05
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` high and run both clocks
 at 100 MHz. The longest chain then loads in 4,381 cycles, 43.8 µs. With ``test_mode`` at 1
 the internal resets come straight from the pins, so the tester controls them during
 capture. The kit's scan flop has only an inverted output, so each flop inverts the data
 that passes it, and a chain's length is also its number of inversions. All nine chains
-flushed a pattern through the final netlists (m2l_top-route-06).
+flushed a pattern through the recovered netlists, tiles included (m2l_top-vt-01).
 
 Sign-off status
 ===============
+
+``make signoff`` signs off four configurations: the closed tile and top
+(``signoff/m2l_tile.toml``, ``signoff/m2l_top.toml``) and the recovered ones that you receive
+(``signoff/m2l_tile_vt.toml``, ``signoff/m2l_top_vt.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -405,27 +415,34 @@ Sign-off status
    * - Item
      - Result
      - Run
-   * - Tile sign-off
-     - SIGNOFF PASS, 26 checks passed
-     - m2l_tile-route-05
-   * - Top sign-off
-     - SIGNOFF PASS, 28 checks passed
-     - m2l_top-route-08
-   * - Setup at SS
-     - Tile +20.8 ps, top +14.1 ps with no negative slack, both modes
+   * - Closed tile and top
+     - SIGNOFF PASS, 26 and 28 checks passed
      - m2l_tile-route-05, m2l_top-route-08
-   * - Hold at FF
-     - Tile +7.0 ps, top +8.9 ps
-     - m2l_tile-route-05, m2l_top-route-08
+   * - Recovered tile and top
+     - SIGNOFF PASS, 27 and 29 checks passed; the frozen check finds only cell flavors
+       changed
+     - m2l_tile-vt-01, m2l_top-vt-01
+   * - Setup at SS, recovered
+     - Tile +6.5 ps, top +11.0 ps with no negative slack, both modes
+     - m2l_tile-vt-01, m2l_top-vt-01
+   * - Hold at FF, recovered
+     - Tile +7.0 ps, top +8.9 ps, every mode
+     - m2l_tile-vt-01, m2l_top-vt-01
+   * - Vt mix (SLVT at most 32%, RVT at least 35%)
+     - Tile SLVT 0.44%, RVT 87.6%; top SLVT 0.47%, RVT 93.9%
+     - m2l_tile-vt-01, m2l_top-vt-01
+   * - No new timing miss from the recovery
+     - None, endpoint by endpoint, setup at SS and hold at FF in both modes, at both levels
+     - m2l_tile-vt-01, m2l_top-vt-01
    * - ``clk`` skew over the top's registers
      - 41.1 ps at SS and 25.5 ps at FF, against 50 ps
-     - m2l_top-route-08
-   * - Flat timing of both levels
-     - Setup +14.1 ps at SS, hold +7.7 ps at FF in ``func`` and +10.1 ps in ``shift``
-     - m2l_top-route-08
+     - m2l_top-vt-01
+   * - Flat timing of both recovered levels
+     - FLAT_STATUS
+     - m2l_top-vt-01
    * - Throughput
      - 100.00 cycles an interaction in the testbench's ``workload`` run
-     - m2l_top-route-08
+     - m2l_top-vt-01
 
 These items are open, each listed in ``signoff/pending``:
 
@@ -433,17 +450,13 @@ These items are open, each listed in ``signoff/pending``:
   changed nets does not converge on the routed top (m2l_top-eco-01).
 * The engine's cell count, 272,075 logic cells against about 225,000
   (m2l_top-route-08).
-* The Vt recovery of both levels and the hand-off views of the recovered levels have not
-  run; the views that ``make handoff`` builds today are those of the closed levels.
-
-Other figures in these notes (insertion delays, port budgets, IR drop) name the run that
-made them; those of m2l_top-route-06 were not measured again on m2l_top-route-08, whose
-mean ``clk`` insertion at the registers is 641.7 ps at SS, 39 ps later than there.
 
 The following are not covered by any run:
 
-* The top's drc check runs the deck on a sample of 194 of the die's 969 windows. Three
-  draws passed (m2l_top-route-06), and the windows outside them are not checked.
+* The drc check runs the deck on a sample of windows: 194 of the top's 969 and 36 of the
+  tile's 91. The default draw passed on the recovered levels (m2l_top-vt-01,
+  m2l_tile-vt-01), and two more draws of the top (``--seed 2`` and ``--seed 3``) passed on
+  m2l_top-route-06. The windows outside the draws are not checked.
 * In ``shift``, the flat timing run passes no edge through a clock gate whose SE pin is
   held at 1, so it leaves the registers behind the clock gates untimed in that mode and
   reports only their count.

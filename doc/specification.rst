@@ -1179,6 +1179,45 @@ the top alone, and the one into ``u_tile_n0`` 6.5 ps worse at FF. The stage read
 parasitics before the constraints, as sign-off does, because the constraints count the port
 budgets from the register nearest the mean clock arrival, which only the wired arrivals find.
 
+Vt recovery
+-----------
+
+The closed layouts, the tile's ``11_final`` and the top's ``13_eco_swap``, reach their timing
+with more LVT and SLVT cells than the product's Vt mix needs. A later ECO,
+``eco/vt_recover.tcl`` (``make LEVEL=m2l_tile vt``, then ``make LEVEL=m2l_top vt``), brings
+each level back toward RVT on a copy of the closed database, which stays as it is:
+
+#. It loads the closed layout with its extracted SPEF at SS and FF, parasitics before
+   constraints, and times it with the flow's constraints, in which ``scan_en`` is free, so
+   that the paths of both modes are timed.
+#. The candidates are every logic cell with a slower flavor, most setup slack first. The
+   clock network's cells keep their flavor, registers may swap. The tile also keeps every
+   cell on a path from or to a port other than ``scan_en`` and ``test_mode``, and every load
+   of those paths' nets, because the top closed against the arcs of the tile's views.
+#. Cells are swapped to the next slower flavor (SLVT to LVT, LVT to RVT) in batches of 200,
+   and setup at SS and hold at FF are timed after each batch. A batch that leaves any
+   endpoint under the margin, or adds a slew or capacitance violation, is undone; from the
+   first such batch on, a swap is kept only while its own paths keep the setup margin, and a
+   failing batch is tried again in halves down to the single cell at fault. A swapped cell
+   goes back in the queue for its next flavor.
+#. It saves the recovered database, its netlist and DEF; GDS and SPEF are written in
+   sessions of their own, and the tile's views again, one corner a session.
+
+The margin is 11 ps of setup at SS and 7 ps of hold at FF, the swap stage's: the closure
+asks the top for 10 and 5 ps, and flat timing read 1 to 2 ps worse than a level alone. At the
+top a path into or out of a tile takes 16 ps more for setup and 7 ps more for hold, for the
+reason given for the swap stage. An endpoint that the closed layout already has under the
+margin keeps its closed slack as its floor. No cell moves and no wire changes, since the
+flavors of a cell share outline and pins; the sign-off configurations
+``signoff/m2l_tile_vt.toml`` and ``signoff/m2l_top_vt.toml`` hold ports, logic, clock tree,
+placement, pins, outline and every routing layer to the closed database. The recovered top
+reads the recovered tile's views.
+
+The tile's flow constraints leave its clock pins undriven, as the top's tree drives them,
+while its sign-off modes drive them with a ``BUFx4_ASAP7_75t_R``. The recovery's margin
+therefore holds for the tile as the top clocks it; the stand-alone sign-off read the worst
+setup path of the recovered tile 4.6 ps below the recovery's figure (m2l_tile-vt-01).
+
 Clock budgets
 -------------
 
@@ -1215,7 +1254,7 @@ Power grid and IR drop
 
 The static IR drop is at most 3% per rail in all. Because the drops of the two levels
 add, the budget is split into 1% inside the tile and 2% from the top's bump sites to
-the tile pins and spine cells. Each SRAM counts as 3 mW. The top's analysis applies each
+the tile pins and spine cells. Each SRAM counts as its view's power plus 3 mW. The top's analysis applies each
 tile's own workload power, from the tile's run on the sustained workload, at that
 tile's M6 supply pins. A top IR run in which any tile draws no current is a failed run,
 because it would understate the drop in the straps and mesh that feed the tiles.

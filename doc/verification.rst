@@ -108,9 +108,9 @@ Known weaknesses of the project's own checks
 What no run covers
 ==================
 
-* The top's drc check runs its deck on a sample of 194 of the die's 969 windows. Three draws
-  (the default and ``--seed 2`` and ``--seed 3``) passed on m2l_top-route-06. The windows
-  outside the draws are not checked.
+* The drc check runs its deck on a sample of windows: 194 of the top's 969 and 36 of the
+  tile's 91. The default draw passed on m2l_top-vt-01 and m2l_tile-vt-01, and ``--seed 2``
+  and ``--seed 3`` on m2l_top-route-06. The windows outside the draws are not checked.
 * Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the sign-off modes.
 * All top timing figures, and the power and IR drop, rest on the typical-only SRAM views and
   are estimates.

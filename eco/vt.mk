@@ -18,6 +18,7 @@ VT_START_SPEF := build/$(LEVEL)/$(VT_START_$(LEVEL)).spef
 VT_SETUP_MARGIN := 11
 VT_HOLD_MARGIN := 7
 VT_BATCH_SIZE := 200
+VT_TILE_CLOCK_PINS := clk ring_clk
 
 # The tile keeps its port paths, which the top times through the tile's views. scan_en and
 # test_mode are held by case analysis in every sign-off mode, so their paths are free.
@@ -30,6 +31,7 @@ VT_LEVEL_LIBS_FF :=
 VT_LEVEL_LIBS_TT :=
 VT_LEVEL_GDS :=
 VT_TILE_MASTER :=
+VT_KEEP_TILE_PATHS := 0
 VT_TILE_SETUP_EXTRA := 0
 VT_TILE_HOLD_EXTRA := 0
 else
@@ -40,14 +42,16 @@ VT_LEVEL_LIBS_SS := $(VT_TILE_DIR)/views/m2l_tile_ss.lib
 VT_LEVEL_LIBS_FF := $(VT_TILE_DIR)/views/m2l_tile_ff.lib
 VT_LEVEL_LIBS_TT := $(VT_TILE_DIR)/views/m2l_tile_tt.lib
 VT_LEVEL_GDS := $(VT_TILE_DIR)/$(VT_STAGE).gds
-# Paths into and out of tiles keep the extra margins of the top's swap ECO
+# Paths into and out of tiles keep their cells' flavors (see eco/vt_recover.tcl), and any
+# other path through a tile pin the extra margins of the top's swap ECO
 VT_TILE_MASTER := $(FLOORPLAN_TILE_MASTER)
+VT_KEEP_TILE_PATHS := 1
 VT_TILE_SETUP_EXTRA := $(ECO_TILE_SETUP_EXTRA)
 VT_TILE_HOLD_EXTRA := $(ECO_TILE_HOLD_EXTRA)
 endif
 VT_SETTINGS = VT_SETUP_MARGIN=$(VT_SETUP_MARGIN) VT_HOLD_MARGIN=$(VT_HOLD_MARGIN) VT_BATCH_SIZE=$(VT_BATCH_SIZE) \
   VT_KEEP_PORT_PATHS=$(VT_KEEP_PORT_PATHS) VT_FREE_PORTS=$(VT_FREE_PORTS) VT_TILE_MASTER=$(VT_TILE_MASTER) \
-  VT_TILE_SETUP_EXTRA=$(VT_TILE_SETUP_EXTRA) VT_TILE_HOLD_EXTRA=$(VT_TILE_HOLD_EXTRA)
+  VT_KEEP_TILE_PATHS=$(VT_KEEP_TILE_PATHS) VT_TILE_CLOCK_PINS="$(VT_TILE_CLOCK_PINS)" VT_TILE_SETUP_EXTRA=$(VT_TILE_SETUP_EXTRA) VT_TILE_HOLD_EXTRA=$(VT_TILE_HOLD_EXTRA)
 
 # The recovered top reads the recovered tile's views, and the closed top the closed tile's
 VT_LEVEL_VIEWS := $(VT_LEVEL_LEFS) $(VT_LEVEL_LIBS_SS) $(VT_LEVEL_LIBS_FF)

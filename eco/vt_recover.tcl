@@ -210,10 +210,48 @@ foreach net [$block getNets] {
 }
 puts "vt: [dict size $clock_cells] clock network cells keep their flavor"
 
+# Add the cells of a cone to the kept cells, and every load of their nets too, because a
+# load's input capacitance changes with its flavor. Return the number of cells added.
+set kept_cells [dict create]
+proc keep_cone {cone} {
+  set before [dict size $::kept_cells]
+  set names {}
+  foreach inst $cone {
+    set cell [sta::sta_to_db_inst $inst]
+    if {$cell ne "NULL"} {
+      dict set ::kept_cells [$cell getName] 1
+      lappend names [$cell getName]
+    }
+  }
+  foreach name $names {
+    foreach iterm [[$::block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      foreach load [$net getITerms] {
+        dict set ::kept_cells [[$load getInst] getName] 1
+      }
+    }
+  }
+  return [expr {[dict size $::kept_cells] - $before}]
+}
+
+# Return the cells of the paths from some pins and to others
+proc path_cone {from to} {
+  set cone {}
+  if {[llength $from]} {
+    lappend cone {*}[get_fanout -from $from -flat -only_cells]
+  }
+  if {[llength $to]} {
+    lappend cone {*}[get_fanin -to $to -flat -only_cells]
+  }
+  return $cone
+}
+
 # Keep the cells on paths from and to the ports, except those named in VT_FREE_PORTS, when the
 # parent level times this one through its views. A swap there would change the views' arcs
 # that the parent closed against.
-set port_cells [dict create]
 if {$::env(VT_KEEP_PORT_PATHS)} {
   set inputs {}
   set outputs {}
@@ -230,40 +268,39 @@ if {$::env(VT_KEEP_PORT_PATHS)} {
       }
     }
   }
-  set cone {}
-  if {[llength $inputs]} {
-    lappend cone {*}[get_fanout -from $inputs -flat -only_cells]
-  }
-  if {[llength $outputs]} {
-    lappend cone {*}[get_fanin -to $outputs -flat -only_cells]
-  }
-  foreach inst $cone {
-    set cell [sta::sta_to_db_inst $inst]
-    if {$cell ne "NULL"} {
-      dict set port_cells [$cell getName] 1
-    }
-  }
+  set added [keep_cone [path_cone $inputs $outputs]]
+  puts "vt: $added cells on port paths, and the cells that load them, keep their flavor\
+    ([llength $inputs] inputs and [llength $outputs] outputs, free: $::env(VT_FREE_PORTS))"
+}
 
-  # Keep every load of their nets too, because a load's input capacitance changes with its flavor
-  set loads 0
-  foreach name [dict keys $port_cells] {
-    foreach iterm [[$block findInst $name] getITerms] {
-      set net [$iterm getNet]
-      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+# Keep the cells on paths into and out of the tiles, other than their clock pins, when this
+# level times them through their views. Flat timing of m2l_top-vt-01 read such paths up to
+# 47.6 ps worse at SS than the top alone (the scan input into u_tile_n3, and 39.0 ps on the
+# broadcast into u_tile_n0), more than the extra margin of VT_TILE_SETUP_EXTRA, since the
+# views hold the tiles' delays without the top's on-chip variation.
+if {$::env(VT_KEEP_TILE_PATHS)} {
+  set tile_inputs {}
+  set tile_outputs {}
+  foreach inst [get_cells *] {
+    if {![string match $tile_master [get_name [get_lib_cells -of_objects $inst]]]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects $inst] {
+      if {[lsearch -exact $::env(VT_TILE_CLOCK_PINS) [get_property $pin lib_pin_name]] >= 0} {
         continue
       }
-      foreach load [$net getITerms] {
-        set load_name [[$load getInst] getName]
-        if {![dict exists $port_cells $load_name]} {
-          dict set port_cells $load_name 1
-          incr loads
-        }
+      if {[get_property $pin direction] eq "input"} {
+        lappend tile_inputs $pin
+      } elseif {[get_property $pin direction] eq "output"} {
+        lappend tile_outputs $pin
       }
     }
   }
-  puts "vt: [expr {[dict size $port_cells] - $loads}] cells on port paths and $loads cells that load them keep\
-    their flavor ([llength $inputs] inputs and [llength $outputs] outputs, free: $::env(VT_FREE_PORTS))"
+  set added [keep_cone [path_cone $tile_outputs $tile_inputs]]
+  puts "vt: $added cells on paths into and out of tiles, and the cells that load them, keep their flavor\
+    ([llength $tile_inputs] tile inputs and [llength $tile_outputs] tile outputs)"
 }
+set port_cells $kept_cells
 
 # Return the master of the next slower flavor of a cell, or NULL
 proc slower_master {inst} {
@@ -319,7 +356,7 @@ foreach item [lsort -real -decreasing -index 1 $candidates] {
   lappend queue [lindex $item 0]
 }
 puts "vt: [llength $queue] candidates; left out [dict get $skipped clock] clock cells,\
-  [dict get $skipped port] port path cells, [dict get $skipped slowest] cells with no slower flavor\
+  [dict get $skipped port] cells on kept port or tile paths, [dict get $skipped slowest] cells with no slower flavor\
   and [dict get $skipped room] within the setup margin"
 
 # Swap cells in batches, most slack first, and time each batch as a whole. Batches are first

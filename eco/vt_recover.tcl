@@ -281,11 +281,11 @@ if {$::env(VT_KEEP_PORT_PATHS)} {
 if {$::env(VT_KEEP_TILE_PATHS)} {
   set tile_inputs {}
   set tile_outputs {}
-  foreach inst [get_cells *] {
-    if {![string match $tile_master [get_name [get_lib_cells -of_objects $inst]]]} {
+  foreach db_inst [$block getInsts] {
+    if {![string match $tile_master [[$db_inst getMaster] getName]]} {
       continue
     }
-    foreach pin [get_pins -of_objects $inst] {
+    foreach pin [get_pins -of_objects [sta::find_instance [$db_inst getName]]] {
       if {[lsearch -exact $::env(VT_TILE_CLOCK_PINS) [get_property $pin lib_pin_name]] >= 0} {
         continue
       }

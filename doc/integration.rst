@@ -11,7 +11,7 @@ the sizes and budgets are derived in *Columnar-M2L specification*.
 
 Each measured figure in this guide names the run that produced it. The records of those
 runs are in ``runs/``. The delivered levels are the recovered ones, m2l_tile-vt-01 and
-m2l_top-vt-01: the closed layouts of m2l_tile-route-05 and m2l_top-route-08 with cells swapped
+m2l_top-vt-02: the closed layouts of m2l_tile-route-05 and m2l_top-route-08 with cells swapped
 to slower flavors, and nothing else changed (see Sign-off status). Figures of the outline,
 pins and scan chains come from the closed runs, since the recovery's frozen check finds them
 unchanged. Views that you build from a later commit come from a later run, and you should
@@ -167,7 +167,7 @@ the same position in each.
 Clocks
 ======
 
-.. list-table:: Clocks (mean arrival and skew from m2l_top-vt-01, own clock-tree check)
+.. list-table:: Clocks (mean arrival and skew from m2l_top-vt-02, own clock-tree check)
    :header-rows: 1
    :widths: 12 14 12 18 22 22
 
@@ -197,7 +197,7 @@ engine's ``clk`` pin earlier, by that insertion delay, than the chip registers t
 exchange data with the engine: 641.7 ps at SS and 345.5 ps at FF.
 
 Inside the engine each port register is clocked within 50 ps of the mean arrival; sign-off
-reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-01). The uncertainty
+reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-02). The uncertainty
 of ``clk`` stands for the jitter and for the chip's tree ahead of the pin. The skew
 between the engine's pin and the chip's interface registers must therefore fit inside
 the 30 ps of setup and 8 ps of hold uncertainty.
@@ -315,11 +315,11 @@ with yours, because the inside figures assume these.
 Power and IR drop
 =================
 
-The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It draws 206.2 mW at TT
-on the sustained workload, tiles included, of which 1.18 mW is leakage (m2l_top-vt-01). The
+The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It draws 206.3 mW at TT
+on the sustained workload, tiles included, of which 1.18 mW is leakage (m2l_top-vt-02). The
 closed engine drew 208.6 mW (m2l_top-route-08). Leakage rises about ten times from TT to SS:
-the top's own logic cells leak 14.2 µW at TT and 149.7 µW at SS, each tile's 9.7 µW and
-101.1 µW (m2l_top-vt-01, m2l_tile-vt-01).
+the top's own logic cells leak 15.7 µW at TT and 162.4 µW at SS, each tile's 9.7 µW and
+101.1 µW (m2l_top-vt-02, m2l_tile-vt-01).
 
 Bump sites
 ----------
@@ -335,7 +335,7 @@ from the top's grid into ``signoff/m2l_top.bumps.toml``:
 
 The file lists, for each rail, the points at which the pads meet the straps, as layer, x
 and y in µm. It holds 48 ``VDD`` sites (336 points) and 44 ``VSS`` sites (300 points), the
-points at which the top's IR analysis fed the engine (m2l_top-vt-01). The western column of ``VDD`` sites is centred 7.36 µm from the west
+points at which the top's IR analysis fed the engine (m2l_top-vt-02). The western column of ``VDD`` sites is centred 7.36 µm from the west
 edge, so its pads reach 0.64 µm beyond the outline. The top's IR analysis fed the engine
 at all of these sites, so the figures below hold only when the chip connects a bump to
 each of them.
@@ -357,7 +357,7 @@ engine. The drops of the two levels add, and the limit is split between them.
    * - Top, from the bump sites to the tile pins and spine cells
      - 2%
      - 1.48% on ``VDD``, 1.87% on ``VSS`` (13.1 mV)
-     - m2l_top-vt-01
+     - m2l_top-vt-02
    * - Tile, from its M6 pins to its cells
      - 1%
      - 0.84% on ``VDD`` (5.85 mV), 0.82% on ``VSS``
@@ -399,7 +399,7 @@ at 100 MHz. The longest chain then loads in 4,381 cycles, 43.8 µs. With ``test_
 the internal resets come straight from the pins, so the tester controls them during
 capture. The kit's scan flop has only an inverted output, so each flop inverts the data
 that passes it, and a chain's length is also its number of inversions. All nine chains
-flushed a pattern through the recovered netlists, tiles included (m2l_top-vt-01).
+flushed a pattern through the recovered netlists, tiles included (m2l_top-vt-02).
 
 Sign-off status
 ===============
@@ -421,28 +421,29 @@ Sign-off status
    * - Recovered tile and top
      - SIGNOFF PASS, 27 and 29 checks passed; the frozen check finds only cell flavors
        changed
-     - m2l_tile-vt-01, m2l_top-vt-01
+     - m2l_tile-vt-01, m2l_top-vt-02
    * - Setup at SS, recovered
      - Tile +6.5 ps, top +11.0 ps with no negative slack, both modes
-     - m2l_tile-vt-01, m2l_top-vt-01
+     - m2l_tile-vt-01, m2l_top-vt-02
    * - Hold at FF, recovered
      - Tile +7.0 ps, top +8.9 ps, every mode
-     - m2l_tile-vt-01, m2l_top-vt-01
+     - m2l_tile-vt-01, m2l_top-vt-02
    * - Vt mix (SLVT at most 32%, RVT at least 35%)
-     - Tile SLVT 0.44%, RVT 87.6%; top SLVT 0.47%, RVT 93.9%
-     - m2l_tile-vt-01, m2l_top-vt-01
+     - Tile SLVT 0.44%, RVT 87.6%; top SLVT 0.53%, RVT 91.6%
+     - m2l_tile-vt-01, m2l_top-vt-02
    * - No new timing miss from the recovery
      - None, endpoint by endpoint, setup at SS and hold at FF in both modes, at both levels
-     - m2l_tile-vt-01, m2l_top-vt-01
+     - m2l_tile-vt-01, m2l_top-vt-02
    * - ``clk`` skew over the top's registers
      - 41.1 ps at SS and 25.5 ps at FF, against 50 ps
-     - m2l_top-vt-01
+     - m2l_top-vt-02
    * - Flat timing of both recovered levels
-     - FLAT_STATUS
-     - m2l_top-vt-01
+     - Setup +9.1 ps at SS, inside the tiles; hold +7.7 ps at FF in ``func`` and +10.9 ps in
+       ``shift``
+     - m2l_top-vt-02
    * - Throughput
      - 100.00 cycles an interaction in the testbench's ``workload`` run
-     - m2l_top-vt-01
+     - m2l_top-vt-02
 
 These items are open, each listed in ``signoff/pending``:
 
@@ -450,11 +451,13 @@ These items are open, each listed in ``signoff/pending``:
   changed nets does not converge on the routed top (m2l_top-eco-01).
 * The engine's cell count, 272,075 logic cells against about 225,000
   (m2l_top-route-08).
+* Flat setup of the recovered levels, +9.1 ps at SS inside the tiles, 0.9 ps under the
+  closure's 10 ps margin (m2l_top-vt-02).
 
 The following are not covered by any run:
 
 * The drc check runs the deck on a sample of windows: 194 of the top's 969 and 36 of the
-  tile's 91. The default draw passed on the recovered levels (m2l_top-vt-01,
+  tile's 91. The default draw passed on the recovered levels (m2l_top-vt-02,
   m2l_tile-vt-01), and two more draws of the top (``--seed 2`` and ``--seed 3``) passed on
   m2l_top-route-06. The windows outside the draws are not checked.
 * In ``shift``, the flat timing run passes no edge through a clock gate whose SE pin is

@@ -1193,7 +1193,12 @@ each level back toward RVT on a copy of the closed database, which stays as it i
 #. The candidates are every logic cell with a slower flavor, most setup slack first. The
    clock network's cells keep their flavor, registers may swap. The tile also keeps every
    cell on a path from or to a port other than ``scan_en`` and ``test_mode``, and every load
-   of those paths' nets, because the top closed against the arcs of the tile's views.
+   of those paths' nets, because the top closed against the arcs of the tile's views. The
+   top keeps every cell on a path into or out of a tile, other than the clock pins' paths,
+   and every load of their nets: flat timing of a first recovered top, which held those
+   paths only to the swap stage's extra margins, read the scan input into ``u_tile_n3``
+   47.6 ps and the broadcast into ``u_tile_n0`` 39.0 ps worse at SS than the top alone, and
+   missed setup by up to 13.5 ps (m2l_top-vt-01).
 #. Cells are swapped to the next slower flavor (SLVT to LVT, LVT to RVT) in batches of 200,
    and setup at SS and hold at FF are timed after each batch. A batch that leaves any
    endpoint under the margin, or adds a slew or capacitance violation, is undone; from the
@@ -1206,7 +1211,8 @@ each level back toward RVT on a copy of the closed database, which stays as it i
 The margin is 11 ps of setup at SS and 7 ps of hold at FF, the swap stage's: the closure
 asks the top for 10 and 5 ps, and flat timing read 1 to 2 ps worse than a level alone. At the
 top a path into or out of a tile takes 16 ps more for setup and 7 ps more for hold, for the
-reason given for the swap stage. An endpoint that the closed layout already has under the
+reason given for the swap stage, where a path through a tile pin still has cells that the
+recovery may swap. An endpoint that the closed layout already has under the
 margin keeps its closed slack as its floor. No cell moves and no wire changes, since the
 flavors of a cell share outline and pins; the sign-off configurations
 ``signoff/m2l_tile_vt.toml`` and ``signoff/m2l_top_vt.toml`` hold ports, logic, clock tree,

@@ -86,9 +86,15 @@ Known weaknesses of the flow
   over 9 ps of hold in sign-off.
 * The extra margins for paths into and out of tiles (16 ps of setup, 7 ps of hold) were
   measured on one layout (m2l_top-eco-02), not derived from the tile's views.
-* The swap ECO and the Vt recovery judge each endpoint by its worst path only. A path through
-  a tile pin that is not an endpoint's worst path is held to the plain margin, not the tile
-  margin.
+* The swap ECO judges each endpoint by its worst path only. A path through a tile pin that is
+  not an endpoint's worst path is held to the plain margin, not the tile margin. The Vt
+  recovery keeps every cell on a path into or out of a tile instead.
+* The tile margins of the swap ECO (16 ps of setup) cover the tile paths of the closed top in
+  flat timing, but not every tile path once their cells are slowed: flat timing read some
+  paths into tiles 39 to 48 ps worse than the top alone (m2l_top-vt-01).
+* The tile's Vt recovery times the tile as the top clocks it, without the sign-off modes'
+  ``BUFx4_ASAP7_75t_R`` on the clock pins, so sign-off reads the recovered tile's worst setup
+  path at +6.5 ps, 4.6 ps under the recovery's 11 ps margin (m2l_tile-vt-01).
 * The cell ECO routes every net again from the stored guides, because routing only the
   changed nets does not converge on the routed top (m2l_top-eco-01).
 
@@ -109,7 +115,7 @@ What no run covers
 ==================
 
 * The drc check runs its deck on a sample of windows: 194 of the top's 969 and 36 of the
-  tile's 91. The default draw passed on m2l_top-vt-01 and m2l_tile-vt-01, and ``--seed 2``
+  tile's 91. The default draw passed on m2l_top-vt-02 and m2l_tile-vt-01, and ``--seed 2``
   and ``--seed 3`` on m2l_top-route-06. The windows outside the draws are not checked.
 * Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the sign-off modes.
 * All top timing figures, and the power and IR drop, rest on the typical-only SRAM views and

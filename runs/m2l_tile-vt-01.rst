@@ -6,7 +6,8 @@ m2l_tile-route-05 and m2l_top-route-08. The clone was moved forward from 65f213c
 before the run; none of the closed tile's stages has an input that the move changed, and the
 recovery read the closed ``11_final`` database and its SPEF as that run left them. The own
 checks and the leakage report below ran in the same clone at 553fbb6, which changed none of
-their scripts.
+their scripts. At 4183588 a change to the recovery script for the top made the tile's recovery
+and sign-off run again; both came out the same, figure for figure (m2l_top-vt-02).
 
 The recovery
 ------------

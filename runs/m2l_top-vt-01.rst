@@ -105,4 +105,43 @@ The clock figures are those of m2l_top-route-08: ``clk`` skew 41.1 ps at SS and 
 mean insertion 641.7 and 345.5 ps, the latest register 461.5 ps below the trunk root, SRAM
 leads 25.0 to 36.7 ps at FF; ``ring_clk`` skew 18.1 and 10.7 ps.
 
-ENDPOINTS_AND_FLAT
+``make LEVEL=m2l_top vt-checks`` passes 5 of 5: no endpoint of the 19,035 in ``func`` or the
+19,026 in ``shift`` that met setup at SS or hold at FF in the closed top misses it now. Worst
+slacks, closed and recovered: ``func`` setup 14.11 and 11.02 ps, ``func`` hold 8.88 and
+8.88 ps, ``shift`` setup 481.46 and 450.86 ps, ``shift`` hold 8.65 and 10.66 ps. Hold lost
+at most 1.74 ps at any endpoint.
+
+Flat timing: FAIL
+-----------------
+
+``scripts/flat_sta.sh`` across the two recovered levels (``build/flatsta_vt``):
+
+::
+
+    session   check   wns_ps    tns_ps     failing  unclocked  result
+    ss/func   setup   -13.5     -28.8      3        0          FAIL
+    ss/shift  setup   450.9     0.0        0        20374      PASS
+    ff/func   hold    7.7       0.0        0        0          PASS
+    ff/shift  hold    10.9      0.0        0        20374      PASS
+
+The three failing endpoints are inside tiles, at the end of paths into them:
+
+==============================================  ==========  ==========  ==========
+path                                            top alone,  top alone,  flat,
+                                                closed      recovered   recovered
+==============================================  ==========  ==========  ==========
+``scan_in[3]`` to ``u_tile_n3`` scan input      80.7 ps     34.1 ps     -13.5 ps
+``u_broadcast/der_data[58]`` to ``u_tile_n0``   176.0 ps    31.0 ps     -8.0 ps
+==============================================  ==========  ==========  ==========
+
+The top alone times a tile through its view, whose arcs hold the tile's own delays without
+the top's 5% on-chip variation; flat timing derates them, and also derates the long buffer
+chain from the east column's broadcast registers to the western tile. The closed top already
+read the scan path 47.3 ps worse flat than alone (33.4 ps flat in m2l_top-route-08), so the
+extra 16 ps of setup margin that the swap stage measured on the scan input into ``u_tile_s3``
+(m2l_top-eco-02) does not cover every tile. On the two paths the recovery had swapped eight
+buffers, nine swaps in all: the five of the broadcast chain LVT to RVT, and on the scan path
+one LVT to RVT, one SLVT to LVT and one SLVT to LVT to RVT.
+
+The top's recovery therefore keeps every cell on a path into or out of a tile (m2l_top-vt-02),
+and this run is not the delivered top.

@@ -20,3 +20,6 @@ m2l_top-route-07,m2l_top,routed with gate nets and the cell ECO (sign-off FAIL o
 m2l_top-eco-02,m2l_top,cell ECO on the routed top of route-07 (sign-off PASS; flat +7.1/+4.3 ps),8.3,0.0,9.1,0,0,7575.5,53424,8be4957
 m2l_tile-route-05,m2l_tile,routed from a clean checkout (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,65f213c
 m2l_top-route-08,m2l_top,routed from a clean checkout with the cell ECO (sign-off PASS),14.1,0.0,8.9,0,0,7575.7,53426,65f213c
+m2l_tile-vt-01,m2l_tile,Vt recovery of route-05 (sign-off PASS),6.5,0.0,7.0,0,0,4296.3,31505,23f1cab
+m2l_top-vt-01,m2l_top,Vt recovery of route-08 (sign-off PASS; flat setup -13.5 ps into tiles),11.0,0.0,8.9,0,0,7575.7,53426,23f1cab
+m2l_top-vt-02,m2l_top,Vt recovery of route-08 with tile paths kept (sign-off PASS; flat +9.1/+7.7 ps),11.0,0.0,8.9,0,0,7575.7,53426,4183588

@@ -14,6 +14,21 @@ m2l_tile,setup_slack_ns,0.02076
 m2l_tile,synth_cells,30944
 m2l_tile,timed_endpoints,14142
 m2l_tile,wire_length_um,154962
+m2l_tile_vt,bench_cycles,57280
+m2l_tile_vt,bench_interaction_cycles,100
+m2l_tile_vt,cell_area_um2,4296.29
+m2l_tile_vt,core_area_um2,7211.15
+m2l_tile_vt,die_area_um2,7603.99
+m2l_tile_vt,excepted_endpoints,76
+m2l_tile_vt,exceptions,15
+m2l_tile_vt,hold_slack_ns,0.006975
+m2l_tile_vt,max_delays_ns,1
+m2l_tile_vt,period_ns,1
+m2l_tile_vt,power_mw,14.2541
+m2l_tile_vt,setup_slack_ns,0.006507
+m2l_tile_vt,synth_cells,30944
+m2l_tile_vt,timed_endpoints,14142
+m2l_tile_vt,wire_length_um,154962
 m2l_top,bench_cycles,57280
 m2l_top,bench_interaction_cycles,100
 m2l_top,cell_area_um2,7575.65
@@ -29,3 +44,18 @@ m2l_top,setup_slack_ns,0.014107
 m2l_top,synth_cells,47098
 m2l_top,timed_endpoints,35818
 m2l_top,wire_length_um,459714
+m2l_top_vt,bench_cycles,57280
+m2l_top_vt,bench_interaction_cycles,100
+m2l_top_vt,cell_area_um2,7575.65
+m2l_top_vt,core_area_um2,91529.7
+m2l_top_vt,die_area_um2,94495.2
+m2l_top_vt,excepted_endpoints,102
+m2l_top_vt,exceptions,15
+m2l_top_vt,hold_slack_ns,0.008883
+m2l_top_vt,max_delays_ns,1
+m2l_top_vt,period_ns,1
+m2l_top_vt,power_mw,206.292
+m2l_top_vt,setup_slack_ns,0.01102
+m2l_top_vt,synth_cells,47098
+m2l_top_vt,timed_endpoints,35818
+m2l_top_vt,wire_length_um,459714

@@ -12,7 +12,7 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 **Release 1.0** is commit RELEASE_COMMIT. The closed levels (m2l_tile-route-05,
 m2l_top-route-08) are brought to the product's Vt mix by a flavor-swap ECO (m2l_tile-vt-01,
-m2l_top-vt-01), and all four sign-off configurations end SIGNOFF PASS.
+m2l_top-vt-02), and all four sign-off configurations end SIGNOFF PASS.
 
 ## Targets and results
 
@@ -23,23 +23,23 @@ figure is an estimate.
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Sign-off, closed tile and top | SIGNOFF PASS | **PASS**, 26 and 28 checks | m2l_tile-route-05, m2l_top-route-08, 65f213c |
-| Sign-off, recovered tile and top | SIGNOFF PASS | **PASS**, 27 and 29 checks | m2l_tile-vt-01, m2l_top-vt-01, 23f1cab |
-| `clk` setup at SS (0.63 V, 100 C) | WNS ≥ 0 | tile +6.5 ps, top +11.0 ps, both modes, TNS 0 | m2l_tile-vt-01, m2l_top-vt-01 |
-| Hold at FF (0.77 V, 0 C) | ≥ 0 | tile +7.0 ps, top +8.9 ps, every mode | m2l_tile-vt-01, m2l_top-vt-01 |
-| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +11.0 and +8.9 ps in sign-off; FLAT_SETUP and FLAT_HOLD ps flat | m2l_top-vt-01 |
-| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.44%, RVT 87.6%; top SLVT 0.47%, RVT 93.9% | m2l_tile-vt-01, m2l_top-vt-01 |
-| Vt recovery | no new setup miss at SS or hold miss at FF | none, endpoint by endpoint in both modes at both levels | m2l_tile-vt-01, m2l_top-vt-01 |
-| Leakage of the logic cells | lower than closed | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 24.8 to 14.2 µW at TT, 238.3 to 149.7 µW at SS | m2l_tile-vt-01, m2l_top-vt-01 |
-| Power at TT (workload) | goal: not above the closed level's | tile 14.254 mW (14.528 closed); top 206.233 mW (208.615 closed) | m2l_tile-vt-01, m2l_top-vt-01 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-vt-01 |
-| Clock skew, top | `clk` 50 ps; at most 500 ps below the trunk root at SS | 41.1 ps at SS, 25.5 ps at FF (36.8 ps by sign-off's measure); 461.5 ps below the root | m2l_top-vt-01 |
-| Port registers' clock, top | within 50 ps of the mean arrival | `clk` 14.7 ps at SS, 11.2 ps at TT, 10.5 ps at FF | m2l_top-vt-01 |
+| Sign-off, recovered tile and top | SIGNOFF PASS | **PASS**, 27 and 29 checks | m2l_tile-vt-01, m2l_top-vt-02, 4183588 |
+| `clk` setup at SS (0.63 V, 100 C) | WNS ≥ 0 | tile +6.5 ps, top +11.0 ps, both modes, TNS 0 | m2l_tile-vt-01, m2l_top-vt-02 |
+| Hold at FF (0.77 V, 0 C) | ≥ 0 | tile +7.0 ps, top +8.9 ps, every mode | m2l_tile-vt-01, m2l_top-vt-02 |
+| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +11.0 and +8.9 ps in sign-off; +9.1 ps (inside the tiles, open) and +7.7 ps flat | m2l_top-vt-02 |
+| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.44%, RVT 87.6%; top SLVT 0.53%, RVT 91.6% | m2l_tile-vt-01, m2l_top-vt-02 |
+| Vt recovery | no new setup miss at SS or hold miss at FF | none, endpoint by endpoint in both modes at both levels | m2l_tile-vt-01, m2l_top-vt-02 |
+| Leakage of the logic cells | lower than closed | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 24.8 to 15.7 µW at TT, 238.3 to 162.4 µW at SS | m2l_tile-vt-01, m2l_top-vt-02 |
+| Power at TT (workload) | goal: not above the closed level's | tile 14.254 mW (14.528 closed); top 206.292 mW (208.615 closed) | m2l_tile-vt-01, m2l_top-vt-02 |
+| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-vt-02 |
+| Clock skew, top | `clk` 50 ps; at most 500 ps below the trunk root at SS | 41.1 ps at SS, 25.5 ps at FF (36.8 ps by sign-off's measure); 461.5 ps below the root | m2l_top-vt-02 |
+| Port registers' clock, top | within 50 ps of the mean arrival | `clk` 14.7 ps at SS, 11.2 ps at TT, 10.5 ps at FF | m2l_top-vt-02 |
 | Clock skew, tile | 50 ps, 300 ps of insertion at SS | 35.7 ps at SS, 13.4 ps at FF; mean insertion 199.7 ps at SS | m2l_tile-vt-01 |
-| Static IR drop | tile 1%, top 2% | tile 0.84%, top 1.87% (13.1 mV), each tile at its 14.25 mW and each SRAM at its view's power plus 3 mW | m2l_tile-vt-01, m2l_top-vt-01 |
-| Die area | goals: tile 7,800 µm², top 97,000 µm² | 7,604 µm² (121.4 x 62.6 µm); 94,495 µm² (502.8 x 187.9 µm) | m2l_tile-vt-01, m2l_top-vt-01 |
+| Static IR drop | tile 1%, top 2% | tile 0.84%, top 1.87% (13.1 mV), each tile at its 14.25 mW and each SRAM at its view's power plus 3 mW | m2l_tile-vt-01, m2l_top-vt-02 |
+| Die area | goals: tile 7,800 µm², top 97,000 µm² | 7,604 µm² (121.4 x 62.6 µm); 94,495 µm² (502.8 x 187.9 µm) | m2l_tile-vt-01, m2l_top-vt-02 |
 | Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-08 |
 | Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band (own check) | m2l_tile-vt-01 |
-| Scan | full scan, 100 MHz shift | 9 chains at the top, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; each flushes in the recovered netlists | m2l_top-vt-01 |
+| Scan | full scan, 100 MHz shift | 9 chains at the top, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; each flushes in the recovered netlists | m2l_top-vt-02 |
 | Cells | about 225,000 logic cells in all | 272,075 (8 x 28,563 + 43,571), open | m2l_top-route-08 |
 
 ## What is needed
@@ -86,6 +86,8 @@ Open, each in `signoff/pending` with its figure:
 - The top's cell ECO routes every net again from the stored guides, because routing only
   the changed nets does not converge on the routed top (m2l_top-eco-01).
 - The engine's 272,075 logic cells against about 225,000 (m2l_top-route-08).
+- Flat setup of the recovered levels is +9.1 ps at SS, inside the tiles, 0.9 ps under the
+  closure's 10 ps margin (m2l_top-vt-02); sign-off and hold keep their margins.
 
 Not covered by any run: the top's drc check samples 194 of the die's 969 windows; capture
 (`scan_en` 0, `test_mode` 1) is not a sign-off mode; the SRAM views are typical only. The

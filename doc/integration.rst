@@ -95,7 +95,8 @@ The SRAM views are typical only. Both SS and FF therefore read the same SRAM tim
 derated by 10% (0.90 early, 1.10 late) where the other cells and wires get 5%. All top
 timing figures in this guide, and the engine's timing models at all three corners, are
 estimates for that reason. Power and IR drop are estimates as well, because each SRAM
-counts as its typical view's power plus 3 mW. The tile contains no SRAM, and its figures rest on the kit's views alone.
+counts as its typical view's power plus 3 mW. The tile contains no SRAM, and its figures
+rest on the kit's views alone.
 
 Placement
 =========
@@ -197,7 +198,8 @@ engine's ``clk`` pin earlier, by that insertion delay, than the chip registers t
 exchange data with the engine: 641.7 ps at SS and 345.5 ps at FF.
 
 Inside the engine each port register is clocked within 50 ps of the mean arrival; sign-off
-reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-02). The uncertainty
+reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-02).
+The uncertainty
 of ``clk`` stands for the jitter and for the chip's tree ahead of the pin. The skew
 between the engine's pin and the chip's interface registers must therefore fit inside
 the 30 ps of setup and 8 ps of hold uncertainty.
@@ -335,8 +337,9 @@ from the top's grid into ``signoff/m2l_top.bumps.toml``:
 
 The file lists, for each rail, the points at which the pads meet the straps, as layer, x
 and y in µm. It holds 48 ``VDD`` sites (336 points) and 44 ``VSS`` sites (300 points), the
-points at which the top's IR analysis fed the engine (m2l_top-vt-02). The western column of ``VDD`` sites is centred 7.36 µm from the west
-edge, so its pads reach 0.64 µm beyond the outline. The top's IR analysis fed the engine
+points at which the top's IR analysis fed the engine (m2l_top-vt-02). The western
+column of ``VDD`` sites is centred 7.36 µm from the west edge, so its pads reach 0.64 µm
+beyond the outline. The top's IR analysis fed the engine
 at all of these sites, so the figures below hold only when the chip connects a bump to
 each of them.
 
@@ -364,9 +367,9 @@ engine. The drops of the two levels add, and the limit is split between them.
      - m2l_tile-vt-01
 
 The top's run loaded each tile with the recovered tile's 14.25 mW (m2l_tile-vt-01) and each
-SRAM with its typical view's power plus 3 mW. The 3% leaves nothing to the chip. The drop ahead of the bump sites, in
-the package, the bumps and any chip wiring that feeds them, is the chip's own. It lies
-outside the engine's 3%, and the chip must budget it separately.
+SRAM with its typical view's power plus 3 mW. The 3% leaves nothing to the chip. The drop
+ahead of the bump sites, in the package, the bumps and any chip wiring that feeds them, is
+the chip's own. It lies outside the engine's 3%, and the chip must budget it separately.
 
 Scan
 ====
@@ -444,6 +447,9 @@ Sign-off status
    * - Throughput
      - 100.00 cycles an interaction in the testbench's ``workload`` run
      - m2l_top-vt-02
+   * - Release 1.0, commit 1904b2e
+     - ``signoff run --release`` passed on the recovered tile (29 checks) and top (31 checks)
+     - ``runs/release-1.0.rst``
 
 These items are open, each listed in ``signoff/pending``:
 

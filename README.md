@@ -10,9 +10,10 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![The recovered m2l_top, routed, with the tiles as abstracts](runs/m2l_top_vt.png)
 
-**Release 1.0** is commit RELEASE_COMMIT. The closed levels (m2l_tile-route-05,
+**Release 1.0** is commit 1904b2e. The closed levels (m2l_tile-route-05,
 m2l_top-route-08) are brought to the product's Vt mix by a flavor-swap ECO (m2l_tile-vt-01,
-m2l_top-vt-02), and all four sign-off configurations end SIGNOFF PASS.
+m2l_top-vt-02), and all four sign-off configurations end SIGNOFF PASS. At that commit,
+`signoff run --release` passed on the recovered tile and top (`runs/release-1.0.rst`).
 
 ## Targets and results
 
@@ -29,7 +30,7 @@ figure is an estimate.
 | Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +11.0 and +8.9 ps in sign-off; +9.1 ps (inside the tiles, open) and +7.7 ps flat | m2l_top-vt-02 |
 | Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.44%, RVT 87.6%; top SLVT 0.53%, RVT 91.6% | m2l_tile-vt-01, m2l_top-vt-02 |
 | Vt recovery | no new setup miss at SS or hold miss at FF | none, endpoint by endpoint in both modes at both levels | m2l_tile-vt-01, m2l_top-vt-02 |
-| Leakage of the logic cells | lower than closed | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 24.8 to 15.7 µW at TT, 238.3 to 162.4 µW at SS | m2l_tile-vt-01, m2l_top-vt-02 |
+| Leakage of the logic cells | reported before and after the recovery | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 24.8 to 15.7 µW at TT, 238.3 to 162.4 µW at SS | m2l_tile-vt-01, m2l_top-vt-02 |
 | Power at TT (workload) | goal: not above the closed level's | tile 14.254 mW (14.528 closed); top 206.292 mW (208.615 closed) | m2l_tile-vt-01, m2l_top-vt-02 |
 | Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-vt-02 |
 | Clock skew, top | `clk` 50 ps; at most 500 ps below the trunk root at SS | 41.1 ps at SS, 25.5 ps at FF (36.8 ps by sign-off's measure); 461.5 ps below the root | m2l_top-vt-02 |
@@ -78,8 +79,13 @@ needs and calls it.
 ## Closed and open
 
 Closed: the RTL and its bench; the flow to GDS at both levels with the top's clock and
-hold ECO; SIGNOFF PASS of the closed and the recovered levels; the top's clock skew and
-closure margins; the Vt mix; the hand-off views and integration notes.
+hold ECO; SIGNOFF PASS of the closed and the recovered levels, and the release runs of the
+recovered ones; the top's clock skew, and its closure margins in sign-off; the Vt mix; the
+hand-off views and integration notes.
+
+`make signoff` was met in one clean clone in steps: the closed levels at 65f213c, the
+recovered levels and their views at 4183588, with the closed stages found unchanged. A single
+call from an empty `build/` has not run end to end at the release commit.
 
 Open, each in `signoff/pending` with its figure:
 

@@ -82,7 +82,10 @@
    "+test=table_swap +seed=5",
    "+test=holdoff +seed=4",
    "+test=ring",
-   "+test=paced +seed=6"
+   "+test=paced +seed=6",
+   "+test=reset_pulse +seed=7",
+   "+test=reset_cut +seed=8",
+   "+test=swap_pace"
   ],
   "instance": "dut.u_tile_n0"
  },

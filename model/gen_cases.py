@@ -27,9 +27,25 @@ class Case:
         self.add(model.table_record(index, *offset))
 
     def frame(self, boxes, extra_words=()):
-        words = model.pack_frame(boxes) + list(extra_words)
-        self.frames.append(words)
+        self.frame_words(model.pack_frame(boxes) + list(extra_words))
+
+    def frame_words(self, words):
+        self.frames.append(list(words))
         self.engine.push_frame(words)
+
+    # The stream carries the words up to the cut, then the refused word, as two frames of the
+    # file. Only the words up to the cut reach the fill buffer, and no swap uses either.
+    def cut_frame(self, words, cut):
+        self.frames.append(list(words[:cut + 1]))
+        self.frames.append([words[cut + 1]])
+        engine = self.engine
+        engine.buffers[engine.fill][:cut + 1] = words[:cut + 1]
+
+    def compute_reset(self):
+        if not self.engine.first:
+            raise ValueError(f"{self.name}: compute reset inside an open list")
+        self.engine.fill = 0
+        self.engine.read_valid = False
 
     def swap(self):
         self.add(model.swap_record())
@@ -60,8 +76,8 @@ class Case:
                 return offset
 
     def write(self):
-        if self.engine.swaps != len(self.frames):
-            raise ValueError(f"{self.name}: {len(self.frames)} frames for {self.engine.swaps} swaps")
+        if self.engine.swaps != len(self.engine.frames):
+            raise ValueError(f"{self.name}: {len(self.engine.frames)} frames for {self.engine.swaps} swaps")
         if not self.engine.first:
             raise ValueError(f"{self.name}: last list is not closed")
 
@@ -97,20 +113,39 @@ def workload():
     for index, offset in enumerate(offsets):
         case.table(index, offset)
 
-    # Keep one frame for every list because a swap holds the link until every earlier
-    # interaction is fed, which would stall the recurrence at each list end.
-    case.frame(case.boxes())
-    case.swap()
+    # Group the offsets in rows of equal y and z
+    rows = {}
+    for index, (x, y, z) in enumerate(model.interaction_list()):
+        rows.setdefault((y, z), []).append(index)
 
+    # Send every row its own full frame and swap it in ahead of the row, inside the list
+    # The eight targets sit at the corners of a 2 x 2 x 2 block, so along a row of six
+    # offsets they see 7 x 2 x 2 = 28 source boxes, which fill boxes 0 to 27 of the frame.
+    # A list of 189 interactions then swaps 36 times, every five or six interactions, and
+    # the next frame streams in while the current one is read.
     for _ in range(3):
-        order = case.rng.sample(range(len(offsets)), len(offsets))
-        for n, index in enumerate(order):
-            case.interaction(index, case.slots(), n == len(order) - 1)
+        order = case.rng.sample(sorted(rows), len(rows))
+        for row_number, row in enumerate(order):
+            case.frame(case.boxes())
+            case.swap()
+            indices = case.rng.sample(rows[row], len(rows[row]))
+            for n, index in enumerate(indices):
+                last = row_number == len(order) - 1 and n == len(indices) - 1
+                case.interaction(index, row_slots(model.interaction_list()[index]), last)
 
     largest = [max(abs(d) for o in offsets for d, e in zip(model.offset_derivatives(o), model.ELEMENTS)
                    if sum(e) == n) for n in range(model.ORDERS + 1)]
     print(f"  largest |D| per order over the list: {largest}")
     return case
+
+
+def row_slots(offset):
+    # Tile t targets corner (t & 1, t >> 1 & 1, t >> 2) and reads the source box target - offset
+    slots = []
+    for tile in range(model.TILES):
+        x = (tile & 1) - offset[0]
+        slots.append((x + 2) + 7 * ((tile >> 1) & 1) + 14 * (tile >> 2))
+    return slots
 
 
 def random_case():
@@ -262,6 +297,119 @@ def seed_table():
     return case
 
 
+def reset_pulse():
+    before = Case("reset_pulse_before", 8)
+    entries = before.rng.sample(range(model.TABLE_ENTRIES), 8)
+    for index in entries:
+        before.table(index, before.random_offset())
+
+    # Keep the link stalled behind a long list while the second frame streams
+    before.frame(before.boxes())
+    before.swap()
+    for n in range(16):
+        before.interaction(before.rng.choice(entries), before.slots(0.1), n == 15)
+    before.frame(before.boxes())
+    before.swap()
+    for n in range(4):
+        before.interaction(before.rng.choice(entries), before.slots(0.1), n == 3)
+
+    # Start the second case from what a compute reset keeps, the table and buffer 0
+    # The bench cuts the first case at any point after the first swap, which leaves every
+    # table write done and buffer 1 unknown.
+    after = Case("reset_pulse_after", 9)
+    after.engine.table = list(before.engine.table)
+    after.engine.buffers[0] = list(before.engine.buffers[0])
+    kept, rewritten = entries[0], entries[1]
+
+    # Rewrite one entry, then read the kept entry and every box after a frame of eight words
+    # The bench holds the first record over the pulse and may also hold a write of the same
+    # offset to the kept entry that must never be taken, so the two offsets must differ. A
+    # word that lands anywhere in buffer 0 must show, so the list reads all 34 boxes.
+    offset = after.random_offset()
+    if offset == after.engine.table[kept]:
+        raise ValueError("reset_pulse_after: the rewritten offset equals the kept one")
+    after.table(rewritten, offset)
+    after.frame_words(model.pack_frame(after.boxes(2))[:8])
+    after.swap()
+    boxes = after.rng.sample(range(2, model.FRAME_BOXES), model.FRAME_BOXES - 2)
+    boxes = [0, 1] + boxes + after.rng.sample(range(model.FRAME_BOXES), 5 * model.TILES - model.FRAME_BOXES)
+    used = [kept, rewritten, kept] + [after.rng.choice(entries[2:]) for _ in range(2)]
+    for n, index in enumerate(used):
+        after.interaction(index, boxes[8 * n:8 * n + 8], n == len(used) - 1)
+    return [before, after]
+
+
+def reset_cut():
+    case = Case("reset_cut", 10)
+    for box in case.rng.sample(range(model.FRAME_BOXES), model.FRAME_BOXES):
+
+        # Fill both buffers and leave buffer 0 filling
+        for _ in range(2):
+            case.frame(case.boxes())
+            case.swap()
+
+        # Cut a frame into buffer 0 after a random word of the box
+        first = model.BOX_BITS * box // 64
+        last = min((model.BOX_BITS * box + model.BOX_BITS - 1) // 64, model.FRAME_WORDS - 2)
+        cut = case.rng.randint(first, last)
+        words = model.pack_frame(case.boxes())
+        if words[cut + 1] == case.engine.buffers[0][cut + 1]:
+            raise ValueError("reset_cut: the refused word equals the word it would replace")
+        case.cut_frame(words, cut)
+        case.compute_reset()
+
+        # Read every box of each buffer after a one-word frame into it
+        entries = case.rng.sample(range(model.TABLE_ENTRIES), 4)
+        for index in entries:
+            case.table(index, case.random_offset())
+        for _ in range(2):
+            case.frame_words([case.rng.getrandbits(64)])
+            case.swap()
+            boxes = case.rng.sample(range(model.FRAME_BOXES), model.FRAME_BOXES)
+            boxes += case.rng.sample(range(model.FRAME_BOXES), 5 * model.TILES - model.FRAME_BOXES)
+            for n in range(5):
+                case.interaction(case.rng.choice(entries), boxes[8 * n:8 * n + 8], n == 4)
+    return case
+
+
+def swap_pace():
+    case = Case("swap_pace", 11)
+    entries = list(range(16))
+    for index in entries:
+        case.table(index, case.random_offset())
+    case.frame(case.boxes())
+    case.swap()
+
+    # Open with a list on the first frame, the reference for the first measured list
+    for n in range(8):
+        case.interaction(case.rng.choice(entries), case.slots(0.1), n == 7)
+
+    # Swap every k interactions inside lists of 48
+    # A frame of eight words holds box 0 alone, so its interactions read box 0 or none.
+    for every in (1, 2, 4, 8, 16):
+        short = every < 4
+        for n in range(48):
+            if n > 0 and n % every == 0:
+                if short:
+                    case.frame_words(model.pack_frame(case.boxes(2))[:8])
+                else:
+                    case.frame(case.boxes())
+                case.swap()
+            if short:
+                slots = [0 if case.rng.random() < 0.8 else model.NONE_SLOT for _ in range(model.TILES)]
+            else:
+                slots = case.slots(0.1)
+            case.interaction(case.rng.choice(entries), slots, n == 47)
+
+    # Swap between lists of eight
+    for _ in range(6):
+        case.frame(case.boxes())
+        case.swap()
+        for n in range(8):
+            case.interaction(case.rng.choice(entries), case.slots(0.1), n == 7)
+    return case
+
+
 def write_derivatives(case):
     offsets = case.offsets[:16]
     lines = [f"{d & 0xFFFFFF:06x}" for offset in offsets for d in model.offset_derivatives(offset)]
@@ -275,12 +423,14 @@ def write_derivatives(case):
 def main():
     start = time.time()
     print(f"writing cases to {CASES}")
-    for build in (workload, random_case, none_slots, single, bound, table_swap, seed_table):
+    for build in (workload, random_case, none_slots, single, bound, table_swap, seed_table, reset_pulse,
+                  reset_cut, swap_pace):
         begin = time.time()
-        case = build()
-        case.write()
-        if case.name == "random":
-            write_derivatives(case)
+        built = build()
+        for case in built if isinstance(built, list) else [built]:
+            case.write()
+            if case.name == "random":
+                write_derivatives(case)
         print(f"    ({time.time() - begin:.1f} s)")
     print(f"done ({time.time() - start:.1f} s)")
 

@@ -4,7 +4,7 @@ module m2l_tb;
 
   localparam int MAX_RECORDS = 16384;
   localparam int MAX_MOMENTS = 32768;
-  localparam int MAX_LOCALS = 8192;
+  localparam int MAX_LOCALS = 16384;
   localparam int LIST_END_WORDS = 160;
   localparam int MAX_LIST_ENDS = MAX_LOCALS / LIST_END_WORDS;
   localparam int TILES = 8;
@@ -12,6 +12,7 @@ module m2l_tb;
   localparam int STALL_LIMIT = 20000;
   localparam int CYCLE_LIMIT = 3000000;
   localparam int RING_TIMEOUT = 200;
+  localparam int MAX_CUT_ROUNDS = 64;
 
   // Ring registers
   localparam logic [7:0] REG_ID = 8'h00;
@@ -36,8 +37,9 @@ module m2l_tb;
   logic ring_rst_n = 1'b0;
   logic reset_level_n = 1'b0;
   logic reset_edge_n = 1'b0;
+  logic reset_pulse_n = 1'b1;
   bit reset_release = 1'b0;
-  wire rst_n = reset_level_n & reset_edge_n;
+  wire rst_n = reset_level_n & reset_edge_n & reset_pulse_n;
 
   // Port signals
   logic [63:0] mom_tdata = '0;
@@ -107,7 +109,8 @@ module m2l_tb;
 
   // Compute reset
   // rst_n is asserted at any time through reset_level_n and released on a clk edge through
-  // reset_edge_n, so that the release and the first offered transfers share one edge.
+  // reset_edge_n, so that the release and the first offered transfers share one edge. The
+  // short pulses drive reset_pulse_n instead, which falls and rises inside a cycle.
   always @(posedge clk) begin
     if (!reset_level_n) reset_edge_n <= 1'b0;
     else if (reset_release) reset_edge_n <= 1'b1;
@@ -283,6 +286,8 @@ module m2l_tb;
   endtask
 
   // Record source
+  // With link_manual set, a run drives both input streams itself and the sources stand still.
+  bit link_manual = 1'b0;
   bit rec_active = 1'b0;
   int rec_next = 0;
   int rec_pause_at = -1;
@@ -292,40 +297,45 @@ module m2l_tb;
   int rec_wait = 0;
 
   always @(posedge clk) begin : record_source
-    if (rst_n && rec_valid && rec_ready) begin
-      rec_next = rec_next + 1;
-      if (rec_pitch_high > 0 && rec_data[63:62] == 2'b01) rec_wait = random_range(rec_pitch_low, rec_pitch_high);
-    end
-    if (rec_wait > 0) rec_wait--;
-    if (!rec_active) begin
-      rec_valid <= 1'b0;
-    end else if (rec_valid && !rec_ready) begin
-      rec_valid <= 1'b1;
-    end else if (rec_next < num_records && rec_next != rec_pause_at && rec_wait == 0 && !chance(rec_gap_percent)) begin
-      rec_valid <= 1'b1;
-      rec_data <= records[rec_next][63:0];
-    end else begin
-      rec_valid <= 1'b0;
+    if (!link_manual) begin
+      if (rst_n && rec_valid && rec_ready) begin
+        rec_next = rec_next + 1;
+        if (rec_pitch_high > 0 && rec_data[63:62] == 2'b01) rec_wait = random_range(rec_pitch_low, rec_pitch_high);
+      end
+      if (rec_wait > 0) rec_wait--;
+      if (!rec_active) begin
+        rec_valid <= 1'b0;
+      end else if (rec_valid && !rec_ready) begin
+        rec_valid <= 1'b1;
+      end else if (rec_next < num_records && rec_next != rec_pause_at && rec_wait == 0 && !chance(rec_gap_percent)) begin
+        rec_valid <= 1'b1;
+        rec_data <= records[rec_next][63:0];
+      end else begin
+        rec_valid <= 1'b0;
+      end
     end
   end
 
   // Moment source
   bit mom_active = 1'b0;
   int mom_next = 0;
+  int mom_pause_at = -1;
   int mom_gap_percent = 0;
 
   always @(posedge clk) begin : moment_source
-    if (rst_n && mom_tvalid && mom_tready) mom_next = mom_next + 1;
-    if (!mom_active) begin
-      mom_tvalid <= 1'b0;
-    end else if (mom_tvalid && !mom_tready) begin
-      mom_tvalid <= 1'b1;
-    end else if (mom_next < num_moments && !chance(mom_gap_percent)) begin
-      mom_tvalid <= 1'b1;
-      mom_tdata <= moments[mom_next][63:0];
-      mom_tlast <= moments[mom_next][64];
-    end else begin
-      mom_tvalid <= 1'b0;
+    if (!link_manual) begin
+      if (rst_n && mom_tvalid && mom_tready) mom_next = mom_next + 1;
+      if (!mom_active) begin
+        mom_tvalid <= 1'b0;
+      end else if (mom_tvalid && !mom_tready) begin
+        mom_tvalid <= 1'b1;
+      end else if (mom_next < num_moments && mom_next != mom_pause_at && !chance(mom_gap_percent)) begin
+        mom_tvalid <= 1'b1;
+        mom_tdata <= moments[mom_next][63:0];
+        mom_tlast <= moments[mom_next][64];
+      end else begin
+        mom_tvalid <= 1'b0;
+      end
     end
   end
 
@@ -395,6 +405,8 @@ module m2l_tb;
   int list_end_first [MAX_LIST_ENDS];
   bit rst_n_before = 1'b0;
   int release_edge = 0;
+  int release_list_ends = 0;
+  bit inputs_withdrawn = 1'b0;
   bit release_rec_check = 1'b1;
   bit hold_expected = 1'b0;
   bit loc_waiting = 1'b0;
@@ -427,7 +439,10 @@ module m2l_tb;
     if (rec_data[63:62] == 2'b01) begin
       mon_interactions++;
       mon_list_open = !rec_data[61];
-      if (rec_data[61]) mon_list_ends++;
+      if (rec_data[61]) begin
+        mon_list_ends++;
+        release_list_ends++;
+      end
     end else if (rec_data[63:62] == 2'b10) begin
       mon_swaps++;
       mon_fill_change = cycle;
@@ -485,12 +500,18 @@ module m2l_tb;
     // Check that both inputs open exactly at edge 4 after the release
     if (!rst_n) release_edge = 0;
     else if (!rst_n_before) release_edge = 1;
-    else if (release_edge > 0 && release_edge < 5) release_edge++;
-    if (release_edge >= 1 && release_edge <= 3 && (mom_tready || rec_ready))
-      fail($sformatf("mom_tready/rec_ready %b/%b at edge %0d after the release of rst_n", mom_tready, rec_ready,
-                     release_edge));
+    else if (release_edge > 0) release_edge++;
+    if (release_edge >= 1 && release_edge <= 3 && (mom_tready || rec_ready || loc_tvalid))
+      fail($sformatf("mom_tready/rec_ready/loc_tvalid %b/%b/%b at edge %0d after the release of rst_n", mom_tready,
+                     rec_ready, loc_tvalid, release_edge));
     if (release_edge == 4 && (!mom_tready || (release_rec_check && !rec_ready)))
       fail($sformatf("mom_tready/rec_ready %b/%b at edge 4 after the release of rst_n", mom_tready, rec_ready));
+
+    // Check that no local is offered after a release until a list end has been taken
+    if (!rst_n) release_list_ends = 0;
+    else if (release_edge > 3 && loc_tvalid && release_list_ends == 0)
+      fail($sformatf("loc_tvalid is high at edge %0d after the release of rst_n, before any list end was taken",
+                     release_edge));
 
     // Check the holds that the host has set up
     if (rst_n && hold_expected && rec_ready) fail("rec_ready is high while HOLD is set");
@@ -498,14 +519,16 @@ module m2l_tb;
       fail("mom_tready is high while the fill buffer holds a frame that no swap has released");
 
     // Check stream stability while valid waits for ready
+    // A run may withdraw both inputs on purpose after a reset, and then skips one edge.
     if (rst_n && rst_n_before) begin
       if (loc_waiting && (!loc_tvalid || {loc_tlast, loc_tid, loc_tuser, loc_tdata} != loc_waiting_word))
         fail("loc_* changed while loc_tvalid was high and loc_tready low");
-      if (rec_waiting && (!rec_valid || rec_data != rec_waiting_word))
+      if (rec_waiting && !inputs_withdrawn && (!rec_valid || rec_data != rec_waiting_word))
         fail("rec_* changed while rec_valid was high and rec_ready low");
-      if (mom_waiting && (!mom_tvalid || {mom_tlast, mom_tdata} != mom_waiting_word))
+      if (mom_waiting && !inputs_withdrawn && (!mom_tvalid || {mom_tlast, mom_tdata} != mom_waiting_word))
         fail("mom_* changed while mom_tvalid was high and mom_tready low");
     end
+    inputs_withdrawn = 1'b0;
     loc_waiting = rst_n && loc_tvalid && !loc_tready;
     rec_waiting = rst_n && rec_valid && !rec_ready;
     mom_waiting = rst_n && mom_tvalid && !mom_tready;
@@ -778,12 +801,13 @@ module m2l_tb;
   int done_cycle = 0;
 
   // Arm the sources so that they offer in the first cycle after rst_n rises
-  task automatic start_with_release();
+  task automatic start_with_release(input int pause = -1);
     @(negedge clk);
     clear_monitor();
     rec_next = 0;
     mom_next = 0;
-    rec_pause_at = -1;
+    rec_pause_at = pause;
+    mom_pause_at = -1;
     rec_active = 1'b1;
     mom_active = 1'b1;
     reset_level_n = 1'b1;
@@ -801,6 +825,7 @@ module m2l_tb;
     rec_next = 0;
     mom_next = 0;
     rec_pause_at = -1;
+    mom_pause_at = -1;
     rec_active = 1'b1;
     mom_active = 1'b1;
     release_cycle = cycle;
@@ -1447,6 +1472,389 @@ module m2l_tb;
     check_counters("after the paused drains", num_interactions, num_list_ends);
   endtask
 
+  // Short compute reset pulses
+
+  function automatic string pulse_state_name(input int state);
+    if (state == 0) return "idle";
+    if (state == 1) return "streaming";
+    return "list end offered";
+  endfunction
+
+  function automatic void check_ports_quiet(input string label, input string at);
+    $display("[%0d] %s: mom_tready %b, rec_ready %b, loc_tvalid %b at %s", cycle, label, mom_tready, rec_ready,
+             loc_tvalid, at);
+    if (mom_tready || rec_ready || loc_tvalid)
+      fail($sformatf("%s: mom_tready/rec_ready/loc_tvalid %b/%b/%b at %s", label, mom_tready, rec_ready, loc_tvalid,
+                     at));
+  endfunction
+
+  // Pulse rst_n for the least allowed length in one state of the engine
+  // rst_n falls 0.1 cycle after edge A and rises in mid-cycle before edge A+3, which is edge 1
+  // after the release. A record and a moment word are offered from the fall on. Held, they are
+  // the first of the next case and must transfer at edge 4. Withdrawn after edge 3, they write
+  // the kept table entry and the first buffer word, and must never land.
+  task automatic pulse_in_state(input int state, input bit withdraw);
+    string label;
+    int skip;
+    int kept;
+    int differed;
+    bit reached;
+
+    if (withdraw) label = {"pulse while ", pulse_state_name(state), ", inputs withdrawn after edge 3"};
+    else label = {"pulse while ", pulse_state_name(state), ", inputs held until taken"};
+
+    // Start the first case after a long reset
+    @(negedge clk);
+    reset_level_n = 1'b0;
+    repeat (3) @(posedge clk);
+    load_case("reset_pulse_before");
+    start_with_release();
+
+    // Bring the engine to the state, judged half a cycle before edge A
+    reached = 1'b0;
+    if (state == 0) begin
+      wait_case_done();
+      reached = 1'b1;
+    end else if (state == 1) begin
+      skip = random_range(0, 40);
+      for (int i = 0; i < 5000 && !reached; i++) begin
+        @(negedge clk);
+        if (mom_tvalid && mom_tready && rec_valid && !rec_ready) begin
+          if (skip == 0) reached = 1'b1;
+          else skip--;
+        end
+      end
+    end else begin
+      loc_policy = READY_PAUSE;
+      pause_word = random_range(0, LIST_END_WORDS - 1);
+      pause_armed = 1'b1;
+      skip = random_range(2, 50);
+      for (int i = 0; i < 20000 && !reached; i++) begin
+        @(negedge clk);
+        if (sink_taken == pause_word && loc_tvalid && !loc_tready) begin
+          if (skip == 0) reached = 1'b1;
+          else skip--;
+        end
+      end
+    end
+    if (!reached) begin
+      fail($sformatf("%s: the engine never reached the state", label));
+      stop_run();
+    end
+    $display("[%0d] %s: state reached with valid/ready at rec %b/%b, mom %b/%b, loc %b/%b, %0d local words taken",
+             cycle, label, rec_valid, rec_ready, mom_tvalid, mom_tready, loc_tvalid, loc_tready, sink_taken);
+
+    // Drop rst_n just after edge A, switch to the next case and offer its inputs
+    @(posedge clk);
+    #(0.1 * period_ns);
+    reset_pulse_n = 1'b0;
+    differed = mismatches;
+    load_case("reset_pulse_after");
+    clear_monitor();
+    loc_policy = READY_ALWAYS;
+    pause_armed = 1'b0;
+    loc_tready = 1'b1;
+    rec_next = 0;
+    mom_next = 0;
+    rec_pause_at = -1;
+    mom_pause_at = -1;
+    rec_active = 1'b1;
+    mom_active = 1'b1;
+    if (withdraw) begin
+      kept = -1;
+      for (int i = 0; i < num_records && kept < 0; i++)
+        if (records[i][63:62] == 2'b01) kept = int'(records[i][55:48]);
+      link_manual = 1'b1;
+      rec_data = {records[0][63:56], 8'(kept), records[0][47:0]};
+      mom_tdata = ~moments[0][63:0];
+      mom_tlast = 1'b0;
+      $display("[%0d] %s: rst_n falls, offering a write of entry %0d that must not land", cycle, label, kept);
+    end else begin
+      rec_data = records[0][63:0];
+      mom_tdata = moments[0][63:0];
+      mom_tlast = moments[0][64];
+      $display("[%0d] %s: rst_n falls, offering the first record and moment word of case %s", cycle, label,
+               case_name);
+    end
+    rec_valid = 1'b1;
+    mom_tvalid = 1'b1;
+
+    // Check the ports at edges A+1 and A+2, then release in mid-cycle
+    #(0.7 * period_ns);
+    check_ports_quiet(label, "edge A+1 with rst_n low");
+    @(posedge clk);
+    #(0.8 * period_ns);
+    check_ports_quiet(label, "edge A+2 with rst_n low");
+    @(posedge clk);
+    #(0.5 * period_ns);
+    reset_pulse_n = 1'b1;
+
+    // Check edges 1 to 3 after the release
+    #(0.3 * period_ns);
+    check_ports_quiet(label, "edge 1 after the release");
+    for (int n = 2; n <= 3; n++) begin
+      @(posedge clk);
+      #(0.8 * period_ns);
+      check_ports_quiet(label, $sformatf("edge %0d after the release", n));
+    end
+    @(posedge clk);
+    #(0.1 * period_ns);
+    if (mon_records != 0 || mon_moments != 0)
+      fail($sformatf("%s: %0d record(s) and %0d moment word(s) taken by edge 3 after the release", label, mon_records,
+                     mon_moments));
+
+    // Withdraw the inputs before edge 4, or see them taken there
+    if (withdraw) begin
+      rec_valid = 1'b0;
+      mom_tvalid = 1'b0;
+      inputs_withdrawn = 1'b1;
+      link_manual = 1'b0;
+    end
+    @(posedge clk);
+    #(0.1 * period_ns);
+    if (!withdraw && (mon_records != 1 || mon_moments != 1))
+      fail($sformatf("%s: the held record and moment word were not both taken at edge 4 (%0d and %0d taken)", label,
+                     mon_records, mon_moments));
+    if (withdraw && (mon_records != 0 || mon_moments != 0))
+      fail($sformatf("%s: a withdrawn record or moment word was taken", label));
+
+    // Finish the case, whose locals show the table entry and buffer words that landed
+    wait_case_done();
+    $display("[%0d] %s: %0d of %0d local words differ from the model", cycle, label, mismatches - differed,
+             num_locals);
+  endtask
+
+  task automatic run_reset_pulse();
+    int first_cycle;
+
+    first_cycle = cycle;
+    release_ring();
+    for (int state = 0; state < 3; state++) begin
+      pulse_in_state(state, 1'b0);
+      pulse_in_state(state, 1'b1);
+    end
+    release_cycle = first_cycle;
+    done_cycle = cycle;
+  endtask
+
+  // Cut a frame by a compute reset
+  // Every round of the case fills both buffers with full frames, streams a third frame into
+  // buffer 0 and is cut there by rst_n. The file holds the words up to the cut and the word
+  // that the reset refuses as two frames, and the bench clears their tlast bits. After the
+  // release a one-word frame and a swap go to each buffer, and two lists read every box.
+  task automatic run_reset_cut();
+    int rounds;
+    int swaps;
+    int list_ends;
+    int round;
+    int frame;
+    int chosen;
+    int picked;
+    int held;
+    int cut;
+    int refused;
+    int word;
+    int differed;
+    bit reached;
+    int record_start [MAX_CUT_ROUNDS + 1];
+    int record_after [MAX_CUT_ROUNDS];
+    int frame_start [6 * MAX_CUT_ROUNDS + 1];
+    int order [MAX_CUT_ROUNDS];
+
+    load_case("reset_cut");
+    rounds = num_list_ends / 2;
+    if (rounds < 1 || rounds > MAX_CUT_ROUNDS || num_list_ends != 2 * rounds || num_swaps != 4 * rounds
+        || num_frames != 6 * rounds) begin
+      fail($sformatf("case reset_cut: %0d list ends, %0d swaps and %0d frames do not make whole rounds", num_list_ends,
+                     num_swaps, num_frames));
+      stop_run();
+    end
+
+    // Find each round's records, the first record after its reset, and its frames
+    round = 0;
+    swaps = 0;
+    list_ends = 0;
+    record_start[0] = 0;
+    for (int i = 0; i < num_records; i++) begin
+      if (records[i][63:62] == 2'b10) begin
+        swaps++;
+        if (swaps == 2) record_after[round] = i + 1;
+      end else if (records[i][63:62] == 2'b01 && records[i][61]) begin
+        list_ends++;
+        if (list_ends == 2) begin
+          round++;
+          record_start[round] = i + 1;
+          swaps = 0;
+          list_ends = 0;
+        end
+      end
+    end
+    frame = 0;
+    frame_start[0] = 0;
+    for (int i = 0; i < num_moments; i++) begin
+      if (moments[i][64]) begin
+        frame++;
+        frame_start[frame] = i + 1;
+      end
+    end
+    for (int r = 0; r < rounds; r++) begin
+      if (frame_start[6 * r + 4] - frame_start[6 * r + 3] != 1 || frame_start[6 * r + 3] - frame_start[6 * r + 2] > 254)
+        fail($sformatf("case reset_cut: round %0d has no cut frame and single refused word", r));
+    end
+
+    // Pick the rounds from the seed
+    for (int r = 0; r < rounds; r++) order[r] = r;
+    for (int r = rounds - 1; r > 0; r--) begin
+      picked = random_range(0, r);
+      held = order[r];
+      order[r] = order[picked];
+      order[picked] = held;
+    end
+    chosen = rounds < 12 ? rounds : 12;
+    $display("[%0d] case reset_cut: %0d rounds, running %0d of them", cycle, rounds, chosen);
+
+    // Release both resets with the sources idle
+    release_ring();
+    @(negedge clk);
+    clear_monitor();
+    reset_level_n = 1'b1;
+    reset_release = 1'b1;
+    @(negedge clk);
+    reset_release = 1'b0;
+    release_cycle = cycle;
+    repeat (10) @(posedge clk);
+
+    for (int n = 0; n < chosen; n++) begin
+      round = order[n];
+      cut = frame_start[6 * round + 3] - 1;
+      refused = cut + 1;
+      word = cut - frame_start[6 * round + 2];
+
+      // Stream up to the refused word and stop the link after the second swap
+      @(negedge clk);
+      moments[cut][64] = 1'b0;
+      moments[refused][64] = 1'b0;
+      rec_next = record_start[round];
+      rec_pause_at = record_after[round];
+      mom_next = frame_start[6 * round];
+      mom_pause_at = refused + 1;
+      mon_locals = 2 * LIST_END_WORDS * round;
+      differed = mismatches;
+      rec_active = 1'b1;
+      mom_active = 1'b1;
+
+      // Find edge E0, which takes the word at the cut, and drop rst_n 0.12 ns after it
+      reached = 1'b0;
+      for (int i = 0; i < 5000 && !reached; i++) begin
+        @(posedge clk);
+        #0.12;
+        reached = mom_next == refused;
+      end
+      if (!reached) begin
+        fail($sformatf("reset_cut round %0d: word %0d of the frame into buffer 0 was never taken", round, word));
+        stop_run();
+      end
+      reset_pulse_n = 1'b0;
+      $display("[%0d] reset_cut round %0d (%0d of %0d): rst_n falls after word %0d, in box %0d, was taken", cycle, round,
+               n + 1, chosen, word, word * 64 / 480);
+
+      // Check that the next word is offered and refused at E1, then drop it
+      @(posedge clk);
+      #0.12;
+      if (!mom_tvalid || mom_tready || mom_next != refused)
+        fail($sformatf("reset_cut round %0d: at E1 mom_tvalid/mom_tready %b/%b with %0d words taken", round,
+                       mom_tvalid, mom_tready, mom_next - frame_start[6 * round + 2]));
+      mom_active = 1'b0;
+      mom_tvalid = 1'b0;
+
+      // Hold rst_n low over four edges, then resume after the refused word
+      repeat (3) @(posedge clk);
+      #0.12;
+      reset_pulse_n = 1'b1;
+      mom_next = refused + 1;
+      mom_pause_at = frame_start[6 * round + 6];
+      mom_active = 1'b1;
+      rec_pause_at = record_start[round + 1];
+
+      // Wait for both list ends of the round
+      while (mon_locals < 2 * LIST_END_WORDS * (round + 1) || rec_next < record_start[round + 1]
+             || mom_next < frame_start[6 * round + 6])
+        @(posedge clk);
+      repeat (200) @(posedge clk);
+      $display("[%0d] reset_cut round %0d: every box of both buffers read back, %0d of %0d local words differ",
+               cycle, round, mismatches - differed, 2 * LIST_END_WORDS);
+    end
+    done_cycle = cycle;
+  endtask
+
+  // Pace interactions across frame swaps
+  // The first list is the reference for the second. Each following list of 48 swaps every k
+  // interactions, and its pitch is the distance between its first local word and that of the
+  // list before it, divided by 48. The last six lists have their swaps between them.
+  task automatic run_swap_pace();
+    int first_interaction;
+    int list;
+    int span;
+    int between;
+    bit open;
+    real pitch;
+    int inner_swaps [MAX_LIST_ENDS];
+
+    load_case("swap_pace");
+
+    // Count the swaps inside each list
+    first_interaction = -1;
+    list = 0;
+    open = 1'b0;
+    foreach (inner_swaps[i]) inner_swaps[i] = 0;
+    for (int i = 0; i < num_records; i++) begin
+      if (records[i][63:62] == 2'b01) begin
+        if (first_interaction < 0) first_interaction = i;
+        open = !records[i][61];
+        if (records[i][61]) list++;
+      end else if (records[i][63:62] == 2'b10 && open) begin
+        inner_swaps[list]++;
+      end
+    end
+    if (num_list_ends != 12 || first_interaction < 0 || inner_swaps[0] != 0 || inner_swaps[6] != 0) begin
+      fail("case swap_pace must hold a reference list, five lists with swaps inside and six lists without");
+      stop_run();
+    end
+
+    // Load the table, the first frame and its swap, and let the engine go idle
+    release_ring();
+    start_with_release(first_interaction);
+    while (mon_records < first_interaction || mon_frames < 2) @(posedge clk);
+    repeat (500) @(posedge clk);
+    $display("[%0d] engine idle with %0d records and %0d frames taken, lists start", cycle, mon_records, mon_frames);
+    @(negedge clk);
+    rec_pause_at = -1;
+    wait_case_done();
+
+    // Report the pace of the lists with swaps inside
+    for (int i = 1; i <= 5; i++) begin
+      span = list_end_first[i] - list_end_first[i - 1];
+      pitch = real'(span) / real'(list_size[i]);
+      $display("[%0d] list %0d: %0d interactions, a swap every %0d, list ends %0d cycles apart", cycle, i, list_size[i],
+               list_size[i] / (inner_swaps[i] + 1), span);
+      $display("FIGURE swap_every_%0d_cycles %0.2f", list_size[i] / (inner_swaps[i] + 1), pitch);
+      if (pitch > 100.0)
+        fail($sformatf("a list of %0d with a swap every %0d interactions takes %0.2f cycles an interaction, above 100",
+                       list_size[i], list_size[i] / (inner_swaps[i] + 1), pitch));
+    end
+
+    // Report the pace of the lists with swaps between them
+    between = 0;
+    for (int i = 6; i < num_list_ends; i++) between += list_size[i];
+    span = list_end_first[num_list_ends - 1] - list_end_first[5];
+    pitch = real'(span) / real'(between);
+    $display("[%0d] %0d lists with swaps between them: %0d interactions, list ends %0d cycles apart", cycle,
+             num_list_ends - 6, between, span);
+    $display("FIGURE swap_between_lists_cycles %0.2f", pitch);
+    if (pitch > 100.0)
+      fail($sformatf("lists with a swap between them take %0.2f cycles an interaction, above 100", pitch));
+  endtask
+
   // Test selection
   initial begin : main
     string test;
@@ -1471,6 +1879,9 @@ module m2l_tb;
     else if (test == "reset_compute") run_reset_compute();
     else if (test == "reset_ring") run_reset_ring();
     else if (test == "ring") run_ring();
+    else if (test == "reset_pulse") run_reset_pulse();
+    else if (test == "reset_cut") run_reset_cut();
+    else if (test == "swap_pace") run_swap_pace();
     else fail($sformatf("unknown test '%s'", test));
 
     if (mismatches == 0 && errors == 0) $display("every local word matched");

@@ -80,8 +80,8 @@ set_input_delay {*}$ring_edge -max 4000 [get_ports ring_rst_n]
 set_input_delay {*}$ring_edge -min 0 [get_ports ring_rst_n]
 
 # The raw rst_n is asynchronous. It reaches the first stage of each reset synchronizer, here
-# and in the tiles, and the gates beside mom_tready, rec_ready and loc_tvalid, so all its paths
-# are bounded in time instead of timed to clk.
+# and in the tiles, the port gate register and the gates beside mom_tready, rec_ready and
+# loc_tvalid, so all its paths are bounded in time instead of timed to clk.
 set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
 # The raw rst_n has no hold relation to clk.
 set_false_path -hold -from [get_ports rst_n]

@@ -42,6 +42,7 @@ module m2l_sequencer
   localparam int WINDOW_DEPTH = 3;
   localparam int RECORD_W = 59;
   localparam int READ_LATENCY = 3;
+  localparam int SWAP_W = 2;
 
   logic [RECORD_DEPTH-1:0][RECORD_W-1:0] record_entry;
   logic [1:0]                            record_write_q;
@@ -83,6 +84,13 @@ module m2l_sequencer
   logic                        feed_write_q;
   logic                        feed_read_q;
   logic [1:0]                  feed_count_q;
+
+  logic [FEED_DEPTH-1:0][SWAP_W-1:0] feed_swaps_q;
+  logic [SWAP_W-1:0]                 head_swaps;
+  logic [SWAP_W-1:0]                 trail_swaps_q;
+  logic [SWAP_W-1:0]                 trail_left;
+  logic                              swap_due;
+  logic                              swap_go;
 
   logic [WINDOW_DEPTH-1:0][1:0] window_q;
   logic [1:0]                   window_count_q;
@@ -146,8 +154,10 @@ module m2l_sequencer
                           & (feed_count_q < 2'(FEED_DEPTH))
                           & (window_count_q < 2'(WINDOW_DEPTH));
 
-  // A swap waits for a full fill buffer and for every earlier interaction to be fed
-  assign swap_ready = fill_full & feed_idle & (feed_count_q == 2'd0) & ~frame_swap;
+  // Queue a swap behind the interactions before it
+  // Only the feed must wait for a swap, so the record queue moves on and later interactions
+  // start their table reads and offsets at once.
+  assign swap_ready = trail_swaps_q != '1;
 
   assign execute = (record_count_q != 3'd0)
                  & (is_table | is_reserved | (is_interaction & interaction_room) | (is_swap & swap_ready));
@@ -187,12 +197,38 @@ module m2l_sequencer
     end
   end
 
-  // Swap the frame buffers
+  // Swap the frame buffers once the fill buffer is full and every earlier interaction is fed
+  assign head_swaps = feed_swaps_q[feed_read_q];
+  assign swap_due = (feed_count_q != 2'd0) ? (head_swaps != '0) : (trail_swaps_q != '0);
+  assign swap_go = swap_due & fill_full & feed_idle & ~frame_swap;
+  assign trail_left = trail_swaps_q - SWAP_W'(swap_go & (feed_count_q == 2'd0));
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       frame_swap <= 1'b0;
     end else begin
-      frame_swap <= run_swap;
+      frame_swap <= swap_go;
+    end
+  end
+
+  // Count the swaps due before each queued interaction and after the last one
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      trail_swaps_q <= '0;
+      feed_swaps_q <= '0;
+    end else begin
+      if (run_interaction) begin
+        trail_swaps_q <= '0;
+      end else begin
+        trail_swaps_q <= trail_left + SWAP_W'(run_swap);
+      end
+      for (int i = 0; i < FEED_DEPTH; i++) begin
+        if (run_interaction && feed_write_q == 1'(i)) begin
+          feed_swaps_q[i] <= trail_left;
+        end else if (swap_go && feed_count_q != 2'd0 && feed_read_q == 1'(i)) begin
+          feed_swaps_q[i] <= feed_swaps_q[i] - 1'b1;
+        end
+      end
     end
   end
 
@@ -268,7 +304,8 @@ module m2l_sequencer
     end
   end
 
-  assign feed_valid = feed_count_q != 2'd0;
+  // Hold an entry back until the swaps before it are done
+  assign feed_valid = (feed_count_q != 2'd0) & (head_swaps == '0) & ~frame_swap;
   assign feed_slots = feed_entry[feed_read_q];
 
   // Window queue

@@ -38,14 +38,18 @@ module m2l_top
 
   logic [63:0] mom_data_q;
   logic        mom_last_q;
+  logic        port_open_q;
   logic        mom_beat_q;
+  logic        mom_beat;
   logic        mom_ready_q;
   logic        mom_open;
   logic [63:0] rec_data_q;
   logic        rec_beat_q;
+  logic        rec_beat;
   logic        rec_ready_q;
   logic        rec_open;
   logic        loc_valid;
+  logic        loc_taken;
   logic [7:0]  ring_in_data_q;
   logic        ring_in_valid_q;
   logic        ring_armed_q;
@@ -133,11 +137,17 @@ module m2l_top
     .rst_n_sync (ring_rst_sync_n)
   );
 
+  // Port gate
+  // The gate register samples rst_n as a timed input and stays low from the first edge at which
+  // the pin is low until the synchronized reset has cleared the registers behind the ports. A
+  // beat counts only if the gate saw rst_n high at the beat's edge, and the pins add the raw
+  // rst_n, so that the ports and the logic behind them agree on every transfer.
+  always_ff @(posedge clk) begin
+    port_open_q <= rst_n & clk_rst_n;
+  end
+
   // Moment stream port registers
-  // A beat counts from the registered ready, not from the gated pin, so that the raw rst_n
-  // reaches only the port gates. A beat that counts while rst_n is low goes with the rest of
-  // the state when the synchronized reset follows. Ready drops at the edge that takes
-  // mom_tlast, because the fill buffer is full from then on.
+  // Ready drops at the edge that takes mom_tlast, because the fill buffer is full from then on.
   always_ff @(posedge clk) begin
     mom_data_q <= mom_tdata;
     mom_last_q <= mom_tlast;
@@ -153,7 +163,8 @@ module m2l_top
     end
   end
 
-  assign mom_tready = mom_ready_q & rst_n;
+  assign mom_beat = mom_beat_q & port_open_q;
+  assign mom_tready = mom_ready_q & port_open_q & rst_n;
 
   // Interaction link port registers
   always_ff @(posedge clk) begin
@@ -170,13 +181,14 @@ module m2l_top
     end
   end
 
-  assign rec_ready = rec_ready_q & rst_n;
+  assign rec_beat = rec_beat_q & port_open_q;
+  assign rec_ready = rec_ready_q & port_open_q & rst_n;
 
   // Local stream pins
-  // The merge counts a word taken from the ungated valid, so that the raw rst_n reaches only
-  // this port gate. A word that it drops while rst_n is low goes with the rest of the state
-  // when the synchronized reset follows.
-  assign loc_tvalid = loc_valid & rst_n;
+  // At the first edge at which rst_n is low the merge can still count a word that the pin
+  // refused. That list end is discarded by the synchronized reset before the pin opens again.
+  assign loc_tvalid = loc_valid & port_open_q & rst_n;
+  assign loc_taken = loc_valid & loc_tready & port_open_q;
 
   // Sequencer
   m2l_sequencer u_sequencer (
@@ -184,7 +196,7 @@ module m2l_top
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
     .rec_data     (rec_data_q),
-    .rec_beat     (rec_beat_q),
+    .rec_beat     (rec_beat),
     .rec_ready    (rec_ready_q),
     .hold         (hold),
     .rec_open     (rec_open),
@@ -213,7 +225,7 @@ module m2l_top
     .clk          (clk),
     .rst_n        (clk_rst_n),
     .scan_en      (scan_en),
-    .mom_beat     (mom_beat_q),
+    .mom_beat     (mom_beat),
     .mom_data     (mom_data_q),
     .mom_last     (mom_last_q),
     .mom_open     (mom_open),
@@ -283,7 +295,7 @@ module m2l_top
     .loc_last      (loc_tlast),
     .loc_tile      (loc_tid),
     .loc_local     (loc_tuser),
-    .loc_taken     (loc_valid & loc_tready),
+    .loc_taken     (loc_taken),
     .group_drained (group_drained)
   );
 

@@ -42,10 +42,17 @@ modes = ["func"]
 reason = "each tile synchronizes rst_n on both edges itself, and the tile's own sign-off run checks that scheme"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["port_open_q_reg"]
+modes = ["func"]
+reason = "the port gate register samples rst_n as a timed input, because a word, record or local transfers only at an edge at which rst_n is high and the logic behind the ports must know whether it was; a source that runs on through a compute reset asserts rst_n from a register on clk (integration notes, Resets)"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "rst_n is synchronized on both edges at this level, and only the port gates of mom_tready, rec_ready and loc_tvalid see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"
+reason = "rst_n is synchronized on both edges at this level; besides the synchronizer only the port gate register and the gates of mom_tready, rec_ready and loc_tvalid see the raw pin; ring_rst_n is a ring_clk input with the ring ports' budget"
 
 [[crossing]]
 scheme = "synchroniser"

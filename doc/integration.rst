@@ -229,6 +229,10 @@ harmless because nothing passes between them in the first cycles.
      - After the release
    * - ``rst_n``
      - Asynchronously, at any time. Inside the engine its paths are bounded to 1 ns.
+       Logic that samples ``mom_tready``, ``rec_ready`` or ``loc_tvalid`` and runs on
+       through a compute reset must either be reset with the engine, or have ``rst_n``
+       asserted from a register on ``clk``, with that path timed through the engine to
+       these outputs.
      - ``mom_tready``, ``rec_ready`` and ``loc_tvalid``, which fall with the pin
      - ``mom_tready`` and ``rec_ready`` are high at ``clk`` edge 4, so the first moment
        word and record can transfer there
@@ -244,7 +248,8 @@ power-up, take the engine out of reset in this order:
 
 #. Start both clocks, with ``test_mode`` and ``scan_en`` at 0.
 #. Assert ``rst_n`` and ``ring_rst_n``, and hold each low for at least two rising edges of
-   its clock.
+   its clock. At power-up, keep ``rst_n`` low until ``ring_rst_n`` has been low at three
+   rising edges of ``ring_clk``.
 #. Release each reset clear of its clock's rising edge, because a release inside the
    set-up window of an edge can count from the next edge. Release ``rst_n`` at least two
    ``ring_clk`` cycles before the byte 0 of the first frame that reaches a ``clk``-domain
@@ -258,8 +263,10 @@ power-up, take the engine out of reset in this order:
 Port budgets
 ============
 
-Every port is registered next to its pin. The one exception is ``loc_tready``, which
-drives the load enable of the local stream's output registers. The budget is the external
+Every port is registered next to its pin. The exceptions are ``loc_tready``, which
+drives the load enable of the local stream's output registers, and ``mom_tready``,
+``rec_ready`` and ``loc_tvalid``, which are each a register ANDed with the raw ``rst_n``
+(see Resets). The budget is the external
 delay at the pin, the same for both directions of an interface, counted from the mean
 clock arrival of the engine's registers. The minimum delay is 0 at all ports, so an input
 must stay stable until that mean arrival, and an output holds until it.

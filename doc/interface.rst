@@ -6,8 +6,10 @@ Columnar-M2L interface
 64-bit valid/ready link, and returns the locals of eight target boxes on a second
 AXI4-Stream at the end of each interaction list. Configuration and status ride an
 8-bit register ring on its own clock. Every port is registered next to its pin, except
-``loc_tready``, which drives the load enable of the local stream's output registers. The
-inputs sit on the west edge and the outputs on the east edge.
+``loc_tready``, which drives the load enable of the local stream's output registers, and
+``mom_tready``, ``rec_ready`` and ``loc_tvalid``, which are each a register ANDed with the
+raw ``rst_n`` (see Resets). The inputs sit on the west edge and the outputs on the east
+edge.
 
 In normal use you write the offset table with table-write records, send a moment
 frame and a frame swap, and then send the interactions of a list. Each interaction
@@ -235,8 +237,9 @@ Buffers and swaps
 The engine has two frame buffers. The fill buffer takes the moment stream, and the read
 buffer serves the interactions. ``mom_tready`` falls at the edge that takes the word
 with ``mom_tlast``, because the fill buffer is then full, and stays low until a
-frame-swap record has been executed. Words beyond the 255th of a frame are taken and
-dropped. A shorter frame leaves the rest of the buffer as it was. After ``rst_n`` both
+frame-swap record has been executed. At every other time ``mom_tready`` is high while
+the fill buffer is not full. After a swap it is high again at the second ``clk`` edge
+after the edge at which the swap takes effect. Words beyond the 255th of a frame are taken and dropped. A shorter frame leaves the rest of the buffer as it was. After ``rst_n`` both
 buffers are empty and buffer 0 is the fill buffer. An interaction before the first swap
 reads undefined moments.
 
@@ -289,11 +292,12 @@ its 20 locals on the local stream. A list is exact up to the accumulator bound i
 *Columnar-M2L specification*, Accumulator bound. An interaction that names a table
 entry not written since the last ``rst_n`` gets undefined derivatives.
 
-A frame swap waits until the fill buffer is full and every interaction before the swap
-has been fed its moments, and then exchanges the buffers. Moment words keep flowing
-while it waits. Later records wait behind it, so ``rec_ready`` falls once the engine's
-four-entry record queue is full. Interactions after the swap read the new frame, and a
-swap may sit between two interactions of one list.
+A frame swap takes effect when the fill buffer is full and every interaction before
+the swap has been fed its moments, and it then exchanges the buffers. Moment words keep
+flowing while it waits, and later records go on. Interactions after the swap read the
+new frame, and only their moments wait for it. A swap may sit between two
+interactions of one list. Up to three swaps in a row can wait, and a fourth holds
+the records behind it.
 
 Local stream
 ============
@@ -334,11 +338,18 @@ Performance
 ===========
 
 With the inputs ready and the local stream always ready, the engine takes one
-interaction every 100 cycles, and each interaction serves all eight tiles. The
-testbench's workload run sends three lists of 189 interactions and reports the figure
-``interaction_cycles``. It is the distance in cycles between the first local words of
-the first and the last list end, divided by the interactions of every list after the
-first, so list ends count. Its goal is at most 100.
+interaction every 100 cycles in lists of two or more, and each interaction serves all
+eight tiles. A list of one interaction takes 160 cycles, the length of its list end.
+The swaps of a list cost no time if each frame is complete before the interactions
+ahead of its swap have been fed.
+
+The testbench's workload run sends three lists of 189 interactions. Each list carries
+36 full frames, one for each row of six offsets (equal y and z), and swaps each in ahead
+of its row, so a swap comes every five or six interactions. Each frame streams in while
+the one before it is read. The run reports the figure ``interaction_cycles``, the
+distance in cycles between the first local words of the first and the last list end,
+divided by the interactions of every list after the first, so list ends count. Its goal
+is at most 100.
 
 Configuration ring
 ==================
@@ -403,7 +414,8 @@ A frame longer than six bytes acts on its first six bytes. Every node ignores th
 bytes after the sixth until it has seen ``ring_in_valid`` low, and passes them
 unchanged. Two frames sent with no idle cycle between them therefore form one
 over-long frame, and the second one is ignored. A frame shorter than six bytes may or
-may not take effect at the node it addresses, and has no effect at any other node.
+may not take effect at the node it addresses, and has no effect at any other node. A
+write takes effect only if its byte 2 was sent, and then writes byte 2.
 
 Accesses to the compute domain
 ------------------------------
@@ -413,9 +425,9 @@ halves. With ``clk`` running at 1 GHz, an access to a ``clk``-domain register is
 when ``rst_n`` is high from at least two ``ring_clk`` cycles before the frame's byte 0
 enters ``ring_in`` until its byte 5 leaves ``ring_out``. It comes back not taken, and
 never takes effect, when ``rst_n`` is low over that whole span. When ``rst_n`` changes
-during that span, the access may come back taken or not taken, with one exception: an
-access whose request is raised while the ``clk`` half is in reset, or is still raised
-when the ``clk`` half leaves reset, is never performed and comes back not taken. The
+during that span, the access may come back taken or not taken, with one exception. An
+access whose request is still raised at ``clk`` edge 1 after the release of ``rst_n`` is
+never performed and comes back not taken. The
 node at position p raises a read request at the ``ring_clk`` edge that samples byte p + 2
 of the frame on ``ring_in``, and a write request at the edge that samples byte p + 3. If
 ``rst_n`` falls within 5 ns after that edge, the access comes back not taken. A write
@@ -502,14 +514,16 @@ its bytes can come from different counts while it is counting.
      - clk
      - RO
      - 0
-     - Windows run by the tile since ``rst_n``, 16 bits, bits 7:0 at 0x02, wrapping
+     - Windows run by the tile since ``rst_n``, 16 bits, bits 7:0 at 0x02, wrapping. A
+       window counts when its first valid cycle reaches the tile.
    * - 0x04, 0x05
      - ``DRAINS``
      - clk
      - RO
      - 0
      - Locals drained by the tile since ``rst_n``, 16 bits, bits 7:0 at 0x04,
-       wrapping. A list end adds 20.
+       wrapping. A list end adds 20. A local counts as it leaves the tile for the top's
+       column buffer, which can be before it appears on ``loc_*``.
 
 Every other address is unmapped. The ring-domain registers are reset by
 ``ring_rst_n`` and the ``clk``-domain registers by ``rst_n``.
@@ -565,7 +579,9 @@ are. A compute reset loses every record, moment word and local in flight. The SR
 are not cleared: the offset table and both moment buffers keep their contents, and
 after the release buffer 0 is the fill buffer again. A frame shorter than 255 words
 written after the release therefore leaves the rest of buffer 0 as it was before the
-reset. Each reset pin must stay low for at least two rising edges of its clock.
+reset. Each reset pin must stay low for at least two rising edges of its clock. At
+power-up, keep ``rst_n`` low until ``ring_rst_n`` has been low at three rising edges of
+``ring_clk``.
 
 Where requests meet
 ===================

@@ -236,9 +236,12 @@ only about 205 LSB, so a single LSB there is already 4.9e-3 of the largest eleme
 Every largest element is at least a factor of 2 below the format's limit.
 
 The same check contracts random charges through the model and compares the potential
-with a float64 evaluation of the same truncated expansion. The two agree to 4.7e-5 of
-sum(abs(q)) / abs(R) over 200 trials on the list offsets. The order-3 truncation itself
-is at most 9.6e-3 of sum(abs(q)) / abs(R) against the direct sum.
+with a float64 evaluation of the same truncated expansion. Each of its 200 trials takes
+one of the 189 list offsets at random, 8 charges with values uniform in -0.5 to 0.5 at
+points uniform in the source box, and 16 targets uniform in the target box. In the
+worst of these trials the model differs from the float64 expansion by 4.7e-5 of
+sum(abs(q)) / abs(R), and the order-3 truncation differs from the direct sum by 9.6e-3
+of sum(abs(q)) / abs(R). Both are the worst of those trials and not bounds.
 
 Accumulator bound
 -----------------
@@ -265,9 +268,13 @@ on them strictly in link order.
   flags to three queues: the seed and recurrence, the feeder, and the window queue. An
   interaction is the first of its list when the interaction before it ended a list, or
   when it is the first since the reset.
-* A frame swap waits until the fill buffer holds a complete frame and the feeder has
-  sent the moments of every interaction before the swap. It then exchanges the two
-  buffers, and the new fill buffer is empty.
+* A frame swap is queued behind the interactions before it and leaves the record queue
+  at once. It takes effect when the fill buffer holds a complete frame and the feeder
+  has sent the moments of every interaction before the swap. It then exchanges the two
+  buffers, and the new fill buffer is empty. Interactions after the swap read their
+  offsets and start the recurrence without waiting, and only their feed waits for the
+  swap. Each feed queue entry counts the swaps due before it, and a further counter
+  holds the swaps after the last queued interaction, up to three each.
 * A reserved record is taken and ignored.
 
 .. list-table::
@@ -285,13 +292,14 @@ on them strictly in link order.
      - Offsets for the seed, counting table reads in flight
    * - Feed queue
      - 2
-     - Slot fields for the feeder
+     - Slot fields for the feeder, each with the swaps due before it
    * - Window queue
      - 3
      - ``ctl_first`` and ``ctl_last`` of each window
 
 The head of the record queue stops while an interaction finds the offset, feed or
-window queue full, and while a swap waits. ``rec_ready`` is low while ``CTRL.HOLD`` is
+window queue full, and while a swap finds three swaps waiting after the last queued
+interaction. ``rec_ready`` is low while ``CTRL.HOLD`` is
 set and while the record queue has no room for the records already on their way, so
 records behind a waiting head are taken until the record queue is full.
 
@@ -914,9 +922,10 @@ The ``clk`` half therefore has one ring period to answer. It needs about 2.2 ns 
 simulation, the two synchronizer flops and the access. A request is raised only while
 the synchronized acknowledge is low. While ``rst_n`` is asserted the ``clk`` half never
 acknowledges, so ``clk``-domain accesses come back not taken. After its reset the
-``clk`` half is not armed and takes no request until it has seen the request low. A
-request that was raised while the ``clk`` half was in reset has already been reported
-as not taken, and this rule keeps it from acting later.
+``clk`` half is not armed and takes no request until it has seen the request low, and
+the first request it sees is the one sampled at ``clk`` edge 1 after the release of
+``rst_n``. A request that is still raised at that edge is never performed and comes back
+not taken, and this rule keeps it from acting later.
 
 After ``ring_rst_n`` rises, the synchronizer releases at the second edge, a node stops
 ignoring bytes at the third edge if valid is low, and the first byte can be taken at the
@@ -939,16 +948,24 @@ no reset. ``test_mode`` bypasses the synchronizer so that scan capture controls 
 reset from the pin.
 
 The raw resets are used only at port gates next to the pins. At the top
-``mom_tready``, ``rec_ready`` and ``loc_tvalid`` are ANDed with ``rst_n`` and
-``ring_out_valid`` with ``ring_rst_n``, and every tile ANDs its ``ring_out_valid`` with
-``ring_rst_n``. These outputs fall with the reset pin and not two or three edges later.
-``rst_n`` is asynchronous, and its paths to the gates and to the first synchronizer
-stages are bounded by a ``set_max_delay`` of 1 ns. ``ring_rst_n`` is driven from the
-ring master's ``ring_clk`` domain like the other ring inputs, with their 4 ns budget, so
-its paths are timed to ``ring_clk``.
-The drain merge counts a word as taken from its own valid and ``loc_tready``, not from
-the gated ``loc_tvalid``, so that the raw pin reaches no register. A word that it counts
-while ``rst_n`` is low is lost with the rest of the merge's state two edges later.
+``mom_tready``, ``rec_ready`` and ``loc_tvalid`` are ANDed with ``rst_n`` and with the
+port gate register, and ``ring_out_valid`` with ``ring_rst_n``. Every tile ANDs its
+``ring_out_valid`` with ``ring_rst_n``. These outputs fall with the reset pin and not
+two or three edges later. The port gate register samples ``rst_n`` ANDed with the
+synchronized reset, so it is low from the first edge at which the pin is low until edge
+3 after the release. A moment word or record counts for the logic behind its port only
+if the gate register saw ``rst_n`` high at the edge that took it, and the drain merge
+counts a local as taken only while the gate register is high. The ports and the logic
+behind them therefore agree on every transfer, and even after the shortest allowed
+pulse the three outputs stay low until the synchronized reset has cleared that logic.
+At the first edge at which ``rst_n`` is low the merge can still count a local that the
+pin refused. That list end is lost with the rest of the merge's state before
+``loc_tvalid`` can rise again.
+
+``rst_n`` is asynchronous, and its paths to the gates, to the gate register and to the
+first synchronizer stages are bounded by a ``set_max_delay`` of 1 ns. ``ring_rst_n`` is
+driven from the ring master's ``ring_clk`` domain like the other ring inputs, with their
+4 ns budget, so its paths are timed to ``ring_clk``.
 Because every level synchronizes for itself, two levels can leave reset one edge apart.
 This is harmless, because nothing passes between the levels in the first cycles after a
 release.
@@ -1439,8 +1456,9 @@ Port budgets
 
 The inside figure is the period less the external delay, the setup uncertainty and a
 5% derate. Every port is registered next to its pin, so each of these paths is one pin,
-its buffers and one register. The exception is ``loc_tready``, which drives the load
-enable of the local stream's output registers.
+its buffers and one register. The exceptions are ``loc_tready``, which drives the load
+enable of the local stream's output registers, and ``mom_tready``, ``rec_ready`` and
+``loc_tvalid``, which are each a register ANDed with the raw ``rst_n`` (see Resets).
 
 Throughput
 ----------
@@ -1451,9 +1469,11 @@ moments, on four lanes. The recurrence issues 84 elements in every 100 cycles an
 100.
 
 At a list end the merge needs 160 cycles for the 160 words, and the next list's first
-window needs group g from its cycle 20g (see Drain). With the column buffers the
-testbench's ``workload`` run, three lists of 189 interactions, measures 100.00 cycles
-an interaction, list ends included, with 7 cycles to spare at group 4.
+window needs group g from its cycle 20g (see Drain). A frame swap takes no cycle from
+the windows if its frame is complete before the feed of the interaction after it is
+due, because only the feed waits for it. With the column buffers the testbench's
+``workload`` run, three lists of 189 interactions with a swap every five or six
+interactions, measures 100.00 cycles an interaction, list ends included.
 
 RTL freeze
 ==========
@@ -1468,3 +1488,8 @@ through the ``loc_tvalid`` port gate, so the merge now takes its word count from
 ungated valid. At commit ``9d12e3d`` it found the raw ``rst_n`` at the moment and record
 beat registers, through the ``mom_tready`` and ``rec_ready`` port gates, so the beats now
 count from the registered ready.
+
+A third change, at commit ``e5137ce``, came from failing testbench runs (``reset_pulse``,
+``reset_cut``, ``swap_pace`` and ``workload``). It adds the port gate register, so that
+the ports and the logic behind them agree on every transfer through a compute reset, and
+it lets a waiting frame swap hold back only the feed (see Sequencer and Resets).

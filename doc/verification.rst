@@ -20,7 +20,7 @@ Tests and checks
      - Bit-exact model of the arithmetic, with a float64 check of its accuracy
      - ``model/``, ``make ci``
    * - Testbench
-     - Self-checking bench of the top and the tile against the model, 12 runs, with the
+     - Self-checking bench of the top and the tile against the model, 15 runs, with the
        mutant runs and coverage of the sign-off command
      - ``tb/``, ``bash tests/run_bench.sh``, ``make ci``
    * - Unit tests
@@ -74,6 +74,13 @@ register behaviour can show them:
 * the drain order of local 14 within its group, which only an RTL assertion checks and the
   mutant runs leave out.
 
+The bench checks that ``loc_tvalid`` stays low after a compute reset until an end-of-list
+record has been taken, not until that list end's locals come out.
+
+At the first edge at which ``rst_n`` is low, the drain merge can count a local that the pin
+refused. The synchronized reset discards that list end before ``loc_tvalid`` can rise
+again, so no port can show it, and no test looks for it.
+
 Two branches can't be reached from the ports (``m2l_tile_schedule.sv`` lines 48 and 49, and
 the ring node's ignore arm at line 76), so coverage stays below 100% there.
 
@@ -118,5 +125,9 @@ What no run covers
   tile's 91. The default draw passed on m2l_top-vt-02 and m2l_tile-vt-01, and ``--seed 2``
   and ``--seed 3`` on m2l_top-route-06. The windows outside the draws are not checked.
 * Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the sign-off modes.
+* No run lets ``rst_n`` fall inside the set-up window of a ``clk`` edge. At such an edge the
+  port gate register, like any register of the chip that samples ``mom_tready``,
+  ``rec_ready`` or ``loc_tvalid``, can resolve either way, so a word or record there may or
+  may not transfer.
 * All top timing figures, and the power and IR drop, rest on the typical-only SRAM views and
   are estimates.

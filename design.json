@@ -76,16 +76,13 @@
    "+test=random +seed=3",
    "+test=reset_compute +seed=2",
    "+test=reset_ring",
-   "+test=none_slots",
-   "+test=single",
+   "+test=single,none_slots",
    "+test=bound",
-   "+test=table_swap +seed=5",
+   "+test=table_swap,swap_pace +seed=5",
    "+test=holdoff +seed=4",
    "+test=ring",
    "+test=paced +seed=6",
-   "+test=reset_pulse +seed=7",
-   "+test=reset_cut +seed=8",
-   "+test=swap_pace"
+   "+test=reset_pulse,reset_cut +seed=7"
   ]
  },
  "spec": "doc/specification.rst",

@@ -1855,10 +1855,45 @@ module m2l_tb;
       fail($sformatf("lists with a swap between them take %0.2f cycles an interaction, above 100", pitch));
   endtask
 
+  // Test list
+  task automatic run_test(input string name);
+    if (name == "workload") run_workload();
+    else if (name == "random") run_plain("random", 1'b1);
+    else if (name == "none_slots") run_plain("none_slots", 1'b0);
+    else if (name == "single") run_plain("single", 1'b0);
+    else if (name == "table_swap") run_plain("table_swap", 1'b1);
+    else if (name == "bound") run_bound();
+    else if (name == "holdoff") run_holdoff();
+    else if (name == "paced") run_paced();
+    else if (name == "reset_compute") run_reset_compute();
+    else if (name == "reset_ring") run_reset_ring();
+    else if (name == "ring") run_ring();
+    else if (name == "reset_pulse") run_reset_pulse();
+    else if (name == "reset_cut") run_reset_cut();
+    else if (name == "swap_pace") run_swap_pace();
+    else fail($sformatf("unknown test '%s'", name));
+  endtask
+
+  // Put the compute domain back into reset with the sources idle
+  task automatic reset_between_tests();
+    @(negedge clk);
+    rec_active = 1'b0;
+    mom_active = 1'b0;
+    rec_gap_percent = 0;
+    mom_gap_percent = 0;
+    loc_policy = READY_ALWAYS;
+    repeat (2) @(posedge clk);
+    @(negedge clk);
+    reset_level_n = 1'b0;
+    repeat (3) @(posedge clk);
+    $display("[%0d] rst_n asserted for the next test", cycle);
+  endtask
+
   // Test selection
   initial begin : main
     string test;
     int seed;
+    int start;
 
     if (!$value$plusargs("test=%s", test)) test = "";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -1868,21 +1903,16 @@ module m2l_tb;
     $display("m2l_tb: test %s, seed %0d, clk period %0.3f ns", test, seed, period_ns);
 
     repeat (20) @(posedge clk);
-    if (test == "workload") run_workload();
-    else if (test == "random") run_plain("random", 1'b1);
-    else if (test == "none_slots") run_plain("none_slots", 1'b0);
-    else if (test == "single") run_plain("single", 1'b0);
-    else if (test == "table_swap") run_plain("table_swap", 1'b1);
-    else if (test == "bound") run_bound();
-    else if (test == "holdoff") run_holdoff();
-    else if (test == "paced") run_paced();
-    else if (test == "reset_compute") run_reset_compute();
-    else if (test == "reset_ring") run_reset_ring();
-    else if (test == "ring") run_ring();
-    else if (test == "reset_pulse") run_reset_pulse();
-    else if (test == "reset_cut") run_reset_cut();
-    else if (test == "swap_pace") run_swap_pace();
-    else fail($sformatf("unknown test '%s'", test));
+
+    // Run the tests of the list in turn, each from a compute reset
+    start = 0;
+    for (int i = 0; i <= test.len(); i++) begin
+      if (i == test.len() || test[i] == ",") begin
+        if (start > 0) reset_between_tests();
+        run_test(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
 
     if (mismatches == 0 && errors == 0) $display("every local word matched");
     $display("FIGURE cycles %0d", done_cycle - release_cycle);

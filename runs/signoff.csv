@@ -1,6 +1,12 @@
 name,figure,value
-m2l_tile,bench_cycles,57280
+m2l_tile,bench_cycles,57216
 m2l_tile,bench_interaction_cycles,100
+m2l_tile,bench_swap_between_lists_cycles,100
+m2l_tile,bench_swap_every_16_cycles,100
+m2l_tile,bench_swap_every_1_cycles,100
+m2l_tile,bench_swap_every_2_cycles,100
+m2l_tile,bench_swap_every_4_cycles,100
+m2l_tile,bench_swap_every_8_cycles,100
 m2l_tile,cell_area_um2,4296.29
 m2l_tile,core_area_um2,7211.15
 m2l_tile,die_area_um2,7603.99
@@ -9,7 +15,7 @@ m2l_tile,exceptions,15
 m2l_tile,hold_slack_ns,0.006975
 m2l_tile,max_delays_ns,1
 m2l_tile,period_ns,1
-m2l_tile,power_mw,14.5284
+m2l_tile,power_mw,14.5545
 m2l_tile,setup_slack_ns,0.02076
 m2l_tile,synth_cells,30944
 m2l_tile,timed_endpoints,14142

@@ -12,10 +12,10 @@ start = "build/m2l_tile/11_final.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6"]
 
-# No more power than the closed tile's 14.554 mW, its power_mw in runs/signoff.csv (m2l_tile-route-06)
+# No more power than the closed tile's 14.5545 mW, its power_mw in runs/signoff.csv (m2l_tile-route-06)
 [[goal]]
 figure = "power_mw"
-max = 14.554
+max = 14.5545
 
 [[mode]]
 name = "func"

@@ -12,10 +12,10 @@ start = "build/m2l_top/13_eco_swap.odb"
 keep = ["ports", "logic", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 
-# No more power than the closed top's 208.615 mW, its power_mw in runs/signoff.csv (m2l_top-route-08)
+# No more power than the closed top's 208.778 mW, its power_mw in runs/signoff.csv (m2l_top-route-09)
 [[goal]]
 figure = "power_mw"
-max = 208.615
+max = 208.778
 
 [[mode]]
 name = "func"

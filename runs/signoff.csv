@@ -62,18 +62,24 @@ m2l_top,setup_slack_ns,0.015684
 m2l_top,synth_cells,47094
 m2l_top,timed_endpoints,35845
 m2l_top,wire_length_um,454150
-m2l_top_vt,bench_cycles,57280
+m2l_top_vt,bench_cycles,57216
 m2l_top_vt,bench_interaction_cycles,100
-m2l_top_vt,cell_area_um2,7575.65
+m2l_top_vt,bench_swap_between_lists_cycles,100
+m2l_top_vt,bench_swap_every_16_cycles,100
+m2l_top_vt,bench_swap_every_1_cycles,100
+m2l_top_vt,bench_swap_every_2_cycles,100
+m2l_top_vt,bench_swap_every_4_cycles,100
+m2l_top_vt,bench_swap_every_8_cycles,100
+m2l_top_vt,cell_area_um2,7528.24
 m2l_top_vt,core_area_um2,91529.7
 m2l_top_vt,die_area_um2,94495.2
-m2l_top_vt,excepted_endpoints,102
+m2l_top_vt,excepted_endpoints,104
 m2l_top_vt,exceptions,15
-m2l_top_vt,hold_slack_ns,0.008883
+m2l_top_vt,hold_slack_ns,0.009734
 m2l_top_vt,max_delays_ns,1
 m2l_top_vt,period_ns,1
-m2l_top_vt,power_mw,206.292
-m2l_top_vt,setup_slack_ns,0.01102
-m2l_top_vt,synth_cells,47098
-m2l_top_vt,timed_endpoints,35818
-m2l_top_vt,wire_length_um,459714
+m2l_top_vt,power_mw,206.458
+m2l_top_vt,setup_slack_ns,0.011005
+m2l_top_vt,synth_cells,47094
+m2l_top_vt,timed_endpoints,35845
+m2l_top_vt,wire_length_um,454150

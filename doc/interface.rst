@@ -237,7 +237,7 @@ Buffers and swaps
 The engine has two frame buffers. The fill buffer takes the moment stream, and the read
 buffer serves the interactions. ``mom_tready`` falls at the edge that takes the word
 with ``mom_tlast``, because the fill buffer is then full, and stays low until a
-frame-swap record has been executed. At every other time ``mom_tready`` is high while
+frame swap takes effect. At every other time ``mom_tready`` is high while
 the fill buffer is not full. After a swap it is high again at the second ``clk`` edge
 after the edge at which the swap takes effect. Words beyond the 255th of a frame are taken and dropped. A shorter frame leaves the rest of the buffer as it was. After ``rst_n`` both
 buffers are empty and buffer 0 is the fill buffer. An interaction before the first swap
@@ -344,8 +344,9 @@ The swaps of a list cost no time if each frame is complete before the interactio
 ahead of its swap have been fed.
 
 The testbench's workload run sends three lists of 189 interactions. Each list carries
-36 full frames, one for each row of six offsets (equal y and z), and swaps each in ahead
-of its row, so a swap comes every five or six interactions. Each frame streams in while
+36 full frames, one for each row of offsets with equal y and z (six offsets, or three
+where the row crosses the near field), and swaps each in ahead of its row, so a swap
+comes every three or six interactions. Each frame streams in while
 the one before it is read. The run reports the figure ``interaction_cycles``, the
 distance in cycles between the first local words of the first and the last list end,
 divided by the interactions of every list after the first, so list ends count. Its goal

@@ -616,9 +616,10 @@ Completion
 ``der_ready`` is a one-cycle pulse for each offset, in order, in the cycle after the
 write of its element 83 is presented. A copy read presented in that cycle already
 returns the new data. In steady state an offset spans 181 cycles from its first issue
-to its last write, and ``der_ready`` comes 198 cycles after its copy slot was freed. For
-the first offset after a reset, ``der_ready`` comes 219 cycles after the seed takes the
-offset. To keep 100-cycle windows, offset k must be offered to the seed no later than
+to its last write, and ``der_ready`` comes 198 cycles after its copy slot was freed. An
+offset that enters an empty recurrence reaches ``der_ready`` 185 cycles after the seed
+takes it when no other offset follows it, and 219 cycles when the next offset follows at
+once. To keep 100-cycle windows, offset k must be offered to the seed no later than
 75 cycles after window k-3 starts.
 
 Derivative copies
@@ -853,7 +854,7 @@ Top latencies
    * - Record taken at ``rec_*``, offset offered to the seed (queues empty)
      - 6
    * - Offset taken by the seed, ``der_ready``
-     - about 220 (219 after a reset)
+     - 185 alone, about 220 with the next offset right behind
    * - ``der_ready``, window start decision
      - 0 (same cycle)
    * - Window start decision, first copy read presented
@@ -861,7 +862,7 @@ Top latencies
    * - Window cycle decided, ``der_data`` at the tile pins
      - 6 (5 after the copy read)
    * - Record taken, ``der_first`` at the tile pins (pipeline empty)
-     - about 232
+     - 197 alone, about 232 with the next record right behind
    * - Last feed word sent, earliest window start
      - 2
    * - Word taken on ``drn_*``, ``loc_tvalid`` high (when its turn in the merge order
@@ -1472,7 +1473,7 @@ At a list end the merge needs 160 cycles for the 160 words, and the next list's 
 window needs group g from its cycle 20g (see Drain). A frame swap takes no cycle from
 the windows if its frame is complete before the feed of the interaction after it is
 due, because only the feed waits for it. With the column buffers the testbench's
-``workload`` run, three lists of 189 interactions with a swap every five or six
+``workload`` run, three lists of 189 interactions with a swap every three or six
 interactions, measures 100.00 cycles an interaction, list ends included.
 
 RTL freeze

@@ -20,7 +20,7 @@ Tests and checks
      - Bit-exact model of the arithmetic, with a float64 check of its accuracy
      - ``model/``, ``make ci``
    * - Testbench
-     - Self-checking bench of the top and the tile against the model, 15 runs, with the
+     - Self-checking bench of the top and the tile against the model, 12 runs, with the
        mutant runs and coverage of the sign-off command
      - ``tb/``, ``bash tests/run_bench.sh``, ``make ci``
    * - Unit tests

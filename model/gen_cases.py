@@ -121,8 +121,9 @@ def workload():
     # Send every row its own full frame and swap it in ahead of the row, inside the list
     # The eight targets sit at the corners of a 2 x 2 x 2 block, so along a row of six
     # offsets they see 7 x 2 x 2 = 28 source boxes, which fill boxes 0 to 27 of the frame.
-    # A list of 189 interactions then swaps 36 times, every five or six interactions, and
-    # the next frame streams in while the current one is read.
+    # A list of 189 interactions has 27 rows of six offsets and 9 rows of three, where the
+    # row crosses the near field, so it swaps 36 times, every three or six interactions,
+    # and the next frame streams in while the current one is read.
     for _ in range(3):
         order = case.rng.sample(sorted(rows), len(rows))
         for row_number, row in enumerate(order):

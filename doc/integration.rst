@@ -10,8 +10,8 @@ chains. The ports, formats and registers are described in *Columnar-M2L interfac
 the sizes and budgets are derived in *Columnar-M2L specification*.
 
 Each measured figure in this guide names the run that produced it. The records of those
-runs are in ``runs/``. The delivered levels are the recovered ones, m2l_tile-vt-01 and
-m2l_top-vt-02: the closed layouts of m2l_tile-route-05 and m2l_top-route-08 with cells swapped
+runs are in ``runs/``. The delivered levels are the recovered ones, m2l_tile-vt-03 and
+m2l_top-vt-04: the closed layouts of m2l_tile-route-07 and m2l_top-route-10 with cells swapped
 to slower flavors, and nothing else changed (see Sign-off status). Figures of the outline,
 pins and scan chains come from the closed runs, since the recovery's frozen check finds them
 unchanged. Views that you build from a later commit come from a later run, and you should
@@ -104,8 +104,8 @@ Placement
 Outline and pins
 ----------------
 
-The engine is 502.848 x 187.920 µm (m2l_top-route-08). Two rows of four tiles, each
-121.392 x 62.640 µm (m2l_tile-route-05), lie north and south of a spine 58.32 µm high,
+The engine is 502.848 x 187.920 µm (m2l_top-route-10). Two rows of four tiles, each
+121.392 x 62.640 µm (m2l_tile-route-07), lie north and south of a spine 58.32 µm high,
 with channels of 4.32 µm between neighbouring tiles. The engine keeps its cells
 2.16 µm inside its outline.
 
@@ -116,7 +116,7 @@ from the west edge and ``loc_tready`` enters on the east edge. Each signal pin i
 shape 0.288 µm deep at the edge of the outline. The pins follow one another at a pitch of
 0.192 µm, centred on the engine's mid-height.
 
-.. list-table:: Signal pins, in order from south to north (m2l_top-route-08)
+.. list-table:: Signal pins, in order from south to north (m2l_top-route-10)
    :header-rows: 1
    :widths: 10 60 10 20
 
@@ -168,7 +168,7 @@ the same position in each.
 Clocks
 ======
 
-.. list-table:: Clocks (mean arrival and skew from m2l_top-vt-02, own clock-tree check)
+.. list-table:: Clocks (mean arrival and skew from m2l_top-vt-04, own clock-tree check)
    :header-rows: 1
    :widths: 12 14 12 18 22 22
 
@@ -182,23 +182,23 @@ Clocks
      - 1,000 ps
      - 10 ns
      - 30 ps and 8 ps
-     - 641.7 ps at SS, 345.5 ps at FF
-     - 41.1 ps at SS, 25.5 ps at FF
+     - 643.3 ps at SS, 345.7 ps at FF
+     - 45.5 ps at SS, 25.6 ps at FF
    * - ``ring_clk``
      - 10 ns
      - 10 ns
      - 300 ps and 8 ps
-     - 491.9 ps at SS, 274.5 ps at FF
-     - 18.1 ps at SS, 10.7 ps at FF
+     - 472.3 ps at SS, 259.9 ps at FF
+     - 29.6 ps at SS, 20.8 ps at FF
 
 Both clock pins are on the west edge. The insertion delay of ``clk`` is the mean arrival
 at the top's registers in the table. The engine's port budgets count from that
 mean arrival, not from the edge at the pin. Build the chip's tree so that it reaches the
 engine's ``clk`` pin earlier, by that insertion delay, than the chip registers that
-exchange data with the engine: 641.7 ps at SS and 345.5 ps at FF.
+exchange data with the engine: 643.3 ps at SS and 345.7 ps at FF.
 
 Inside the engine each port register is clocked within 50 ps of the mean arrival; sign-off
-reads the farthest 14.7 ps from it at SS, ``u_drain_merge/out_skid_q[5]`` (m2l_top-vt-02).
+reads the farthest 12.6 ps from it at SS, ``mom_data_q[14]`` (m2l_top-vt-04).
 The uncertainty
 of ``clk`` stands for the jitter and for the chip's tree ahead of the pin. The skew
 between the engine's pin and the chip's interface registers must therefore fit inside
@@ -324,11 +324,11 @@ with yours, because the inside figures assume these.
 Power and IR drop
 =================
 
-The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It draws 206.3 mW at TT
-on the sustained workload, tiles included, of which 1.18 mW is leakage (m2l_top-vt-02). The
-closed engine drew 208.6 mW (m2l_top-route-08). Leakage rises about ten times from TT to SS:
-the top's own logic cells leak 15.7 µW at TT and 162.4 µW at SS, each tile's 9.7 µW and
-101.1 µW (m2l_top-vt-02, m2l_tile-vt-01).
+The engine has one supply, ``VDD`` and ``VSS`` on its M9 straps. It draws 206.5 mW at TT
+on the sustained workload, tiles included, of which 1.18 mW is leakage (m2l_top-vt-04). The
+closed engine drew 208.8 mW (m2l_top-route-10). Leakage rises about ten times from TT to SS:
+the top's own logic cells leak 14.7 µW at TT and 155.4 µW at SS, each tile's 9.7 µW and
+101.1 µW (m2l_top-vt-04, m2l_tile-vt-03).
 
 Bump sites
 ----------
@@ -344,7 +344,7 @@ from the top's grid into ``signoff/m2l_top.bumps.toml``:
 
 The file lists, for each rail, the points at which the pads meet the straps, as layer, x
 and y in µm. It holds 48 ``VDD`` sites (336 points) and 44 ``VSS`` sites (300 points), the
-points at which the top's IR analysis fed the engine (m2l_top-vt-02). The western
+points at which the top's IR analysis fed the engine (m2l_top-vt-04). The western
 column of ``VDD`` sites is centred 7.36 µm from the west edge, so its pads reach 0.64 µm
 beyond the outline. The top's IR analysis fed the engine
 at all of these sites, so the figures below hold only when the chip connects a bump to
@@ -366,14 +366,14 @@ engine. The drops of the two levels add, and the limit is split between them.
      - Run
    * - Top, from the bump sites to the tile pins and spine cells
      - 2%
-     - 1.48% on ``VDD``, 1.87% on ``VSS`` (13.1 mV)
-     - m2l_top-vt-02
+     - 1.49% on ``VDD``, 1.87% on ``VSS`` (13.1 mV)
+     - m2l_top-vt-04
    * - Tile, from its M6 pins to its cells
      - 1%
-     - 0.84% on ``VDD`` (5.85 mV), 0.82% on ``VSS``
-     - m2l_tile-vt-01
+     - 0.84% on ``VDD`` (5.86 mV), 0.82% on ``VSS``
+     - m2l_tile-vt-03
 
-The top's run loaded each tile with the recovered tile's 14.25 mW (m2l_tile-vt-01) and each
+The top's run loaded each tile with the recovered tile's 14.28 mW (m2l_tile-vt-03) and each
 SRAM with its typical view's power plus 3 mW. The 3% leaves nothing to the chip. The drop
 ahead of the bump sites, in the package, the bumps and any chip wiring that feeds them, is
 the chip's own. It lies outside the engine's 3%, and the chip must budget it separately.
@@ -397,19 +397,19 @@ the east edge.
      - Run
    * - 0 to 7
      - ``clk``
-     - 4,381, chain 3 4,374, each with a tile's 3,427
-     - m2l_top-route-08, m2l_tile-route-05
+     - 4,381 each, with a tile's 3,427
+     - m2l_top-route-10, m2l_tile-route-07
    * - 8
      - ``ring_clk``
      - 466, with each tile's 50
-     - m2l_top-route-08, m2l_tile-route-05
+     - m2l_top-route-10, m2l_tile-route-07
 
 To shift, set ``scan_en`` and ``test_mode`` to 1, hold ``rst_n`` high and run both clocks
 at 100 MHz. The longest chain then loads in 4,381 cycles, 43.8 µs. With ``test_mode`` at 1
 the internal resets come straight from the pins, so the tester controls them during
 capture. The kit's scan flop has only an inverted output, so each flop inverts the data
 that passes it, and a chain's length is also its number of inversions. All nine chains
-flushed a pattern through the recovered netlists, tiles included (m2l_top-vt-02).
+flushed a pattern through the recovered netlists, tiles included (m2l_top-vt-04).
 
 Sign-off status
 ===============
@@ -426,52 +426,55 @@ Sign-off status
      - Result
      - Run
    * - Closed tile and top
-     - SIGNOFF PASS, 26 and 28 checks passed
-     - m2l_tile-route-05, m2l_top-route-08
+     - SIGNOFF PASS, 27 and 29 checks passed
+     - m2l_tile-route-07, m2l_top-route-10
    * - Recovered tile and top
-     - SIGNOFF PASS, 27 and 29 checks passed; the frozen check finds only cell flavors
+     - SIGNOFF PASS, 28 and 30 checks passed; the frozen check finds only cell flavors
        changed
-     - m2l_tile-vt-01, m2l_top-vt-02
+     - m2l_tile-vt-03, m2l_top-vt-04
    * - Setup at SS, recovered
      - Tile +6.5 ps, top +11.0 ps with no negative slack, both modes
-     - m2l_tile-vt-01, m2l_top-vt-02
+     - m2l_tile-vt-03, m2l_top-vt-04
    * - Hold at FF, recovered
-     - Tile +7.0 ps, top +8.9 ps, every mode
-     - m2l_tile-vt-01, m2l_top-vt-02
+     - Tile +7.0 ps, top +9.7 ps, every mode
+     - m2l_tile-vt-03, m2l_top-vt-04
    * - Vt mix (SLVT at most 32%, RVT at least 35%)
-     - Tile SLVT 0.44%, RVT 87.6%; top SLVT 0.53%, RVT 91.6%
-     - m2l_tile-vt-01, m2l_top-vt-02
+     - Tile SLVT 0.44%, RVT 87.6%; top SLVT 0.39%, RVT 91.7%
+     - m2l_tile-vt-03, m2l_top-vt-04
    * - No new timing miss from the recovery
      - None, endpoint by endpoint, setup at SS and hold at FF in both modes, at both levels
-     - m2l_tile-vt-01, m2l_top-vt-02
+     - m2l_tile-vt-03, m2l_top-vt-04
    * - ``clk`` skew over the top's registers
-     - 41.1 ps at SS and 25.5 ps at FF, against 50 ps
-     - m2l_top-vt-02
+     - 45.5 ps at SS and 25.6 ps at FF, against 50 ps
+     - m2l_top-vt-04
    * - Flat timing of both recovered levels
-     - Setup +9.1 ps at SS, inside the tiles; hold +7.7 ps at FF in ``func`` and +10.9 ps in
+     - Setup +9.2 ps at SS, inside the tiles; hold +7.7 ps at FF in ``func`` and +9.7 ps in
        ``shift``
-     - m2l_top-vt-02
+     - m2l_top-vt-04
    * - Throughput
-     - 100.00 cycles an interaction in the testbench's ``workload`` run
-     - m2l_top-vt-02
+     - 100.00 cycles an interaction in the testbench's ``workload`` run, with a frame swap
+       ahead of every row of offsets
+     - m2l_top-vt-04
    * - Release 1.0, commit 1904b2e
-     - ``signoff run --release`` passed on the recovered tile (29 checks) and top (31 checks)
+     - ``signoff run --release`` passed on the recovered tile (29 checks) and top (31 checks).
+       The release predates the port-gate and frame-swap repair; the levels above have not
+       had a ``--release`` run.
      - ``runs/release-1.0.rst``
 
 These items are open, each listed in ``signoff/pending``:
 
 * The top's cell ECO routes every net again from the stored guides, since routing only the
   changed nets does not converge on the routed top (m2l_top-eco-01).
-* The engine's cell count, 272,075 logic cells against about 225,000
-  (m2l_top-route-08).
-* Flat setup of the recovered levels, +9.1 ps at SS inside the tiles, 0.9 ps under the
-  closure's 10 ps margin (m2l_top-vt-02).
+* The engine's cell count, 272,071 logic cells against about 225,000
+  (m2l_top-route-10).
+* Flat setup of the recovered levels, +9.2 ps at SS inside the tiles, 0.8 ps under the
+  closure's 10 ps margin (m2l_top-vt-04).
 
 The following are not covered by any run:
 
 * The drc check runs the deck on a sample of windows: 194 of the top's 969 and 36 of the
-  tile's 91. The default draw passed on the recovered levels (m2l_top-vt-02,
-  m2l_tile-vt-01), and two more draws of the top (``--seed 2`` and ``--seed 3``) passed on
+  tile's 91. The default draw passed on the recovered levels (m2l_top-vt-04,
+  m2l_tile-vt-03), and two more draws of the top (``--seed 2`` and ``--seed 3``) passed on
   m2l_top-route-06. The windows outside the draws are not checked.
 * In ``shift``, the flat timing run passes no edge through a clock gate whose SE pin is
   held at 1, so it leaves the registers behind the clock gates untimed in that mode and

@@ -89,7 +89,7 @@ Known weaknesses of the flow
 
 * ``12_eco`` reads its constraints before the parasitics, so its hold repair counts the port
   budgets from a register picked on arrivals without wires; the swap stage, the Vt recovery
-  and sign-off read the parasitics first. On m2l_top-route-08 the port paths still close with
+  and sign-off read the parasitics first. On m2l_top-route-10 the port paths still close with
   over 9 ps of hold in sign-off.
 * The extra margins for paths into and out of tiles (16 ps of setup, 7 ps of hold) were
   measured on one layout (m2l_top-eco-02), not derived from the tile's views.
@@ -101,7 +101,7 @@ Known weaknesses of the flow
   paths into tiles 39 to 48 ps worse than the top alone (m2l_top-vt-01).
 * The tile's Vt recovery times the tile as the top clocks it, without the sign-off modes'
   ``BUFx4_ASAP7_75t_R`` on the clock pins, so sign-off reads the recovered tile's worst setup
-  path at +6.5 ps, 4.6 ps under the recovery's 11 ps margin (m2l_tile-vt-01).
+  path at +6.5 ps, 4.6 ps under the recovery's 11 ps margin (m2l_tile-vt-03).
 * The cell ECO routes every net again from the stored guides, because routing only the
   changed nets does not converge on the routed top (m2l_top-eco-01).
 
@@ -122,7 +122,7 @@ What no run covers
 ==================
 
 * The drc check runs its deck on a sample of windows: 194 of the top's 969 and 36 of the
-  tile's 91. The default draw passed on m2l_top-vt-02 and m2l_tile-vt-01, and ``--seed 2``
+  tile's 91. The default draw passed on m2l_top-vt-04 and m2l_tile-vt-03, and ``--seed 2``
   and ``--seed 3`` on m2l_top-route-06. The windows outside the draws are not checked.
 * Capture, with ``scan_en`` at 0 and ``test_mode`` at 1, is not one of the sign-off modes.
 * No run lets ``rst_n`` fall inside the set-up window of a ``clk`` edge. At such an edge the

@@ -1,5 +1,5 @@
 m2l_tile rebuilt for the repaired top RTL
-========================================
+=========================================
 
 The compute-reset and frame-swap repair (commit e5137ce) changed ``m2l_top`` and
 ``m2l_sequencer`` only, but the tile's sign-off run reads the top's testbench, and the
@@ -33,13 +33,13 @@ the same: +20.8 ps of setup at SS, +7.0 ps of hold in every mode, 4,296.3 um2 of
 the power moved, from 14.528 to 14.554 mW at TT, because the workload now streams a frame
 for every row of the list and the tile's moment banks see the swaps.
 
-==========================  ================  ================
-figure (sign-off)           m2l_tile-route-05 m2l_tile-route-06
-==========================  ================  ================
-setup at SS                 +20.8 ps          +20.8 ps
-hold at FF                  +7.0 ps           +7.0 ps
-power at TT (workload)      14.528 mW         14.554 mW
-bench_cycles (workload)     57,280            57,216
-==========================  ================  ================
+=======================  =================  =================
+figure (sign-off)        m2l_tile-route-05  m2l_tile-route-06
+=======================  =================  =================
+setup at SS              +20.8 ps           +20.8 ps
+hold at FF               +7.0 ps            +7.0 ps
+power at TT (workload)   14.528 mW          14.554 mW
+bench_cycles (workload)  57,280             57,216
+=======================  =================  =================
 
 The tile's own checks ran after the top's sign-off run (see m2l_top-route-09).

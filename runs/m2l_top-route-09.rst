@@ -32,19 +32,19 @@ and the three output gates. The own checks of both closed levels passed (floorpl
 Vt shares, clock trees at SS and FF, the four-state reset run, the flush of every chain and
 the tile's band), and so did flat timing across the levels.
 
-=============================  ==================  ==================
-figure                         m2l_top-route-08    m2l_top-route-09
-=============================  ==================  ==================
-setup at SS (sign-off)         +14.1 ps            +15.7 ps
-hold at FF (sign-off)          +8.9 ps             +9.9 ps
-flat setup at SS               +14.1 ps            +15.7 ps
-flat hold at FF, func/shift    see its record      +7.7 / +9.9 ps
-power at TT (workload)         208.615 mW          208.778 mW
-static IR drop                 1.87%               1.90% (13.3 mV)
-``clk`` skew (sign-off)        not recorded here   40.9 ps
-port registers' clock          not recorded here   23.6 ps
-die                            94,495 um2          94,495 um2
-=============================  ==================  ==================
+===========================  =================  ================
+figure                       m2l_top-route-08   m2l_top-route-09
+===========================  =================  ================
+setup at SS (sign-off)       +14.1 ps           +15.7 ps
+hold at FF (sign-off)        +8.9 ps            +9.9 ps
+flat setup at SS             +14.1 ps           +15.7 ps
+flat hold at FF, func/shift  see its record     +7.7 / +9.9 ps
+power at TT (workload)       208.615 mW         208.778 mW
+static IR drop               1.87%              1.90% (13.3 mV)
+``clk`` skew (sign-off)      not recorded here  40.9 ps
+port registers' clock, SS    not recorded here  23.6 ps
+die                          94,495 um2         94,495 um2
+===========================  =================  ================
 
 The power rose by 0.16 mW because the workload now streams a frame for every row of each
 list. The SRAM views are typical only, so the top's timing, power and IR figures are

@@ -23,3 +23,11 @@ m2l_top-route-08,m2l_top,routed from a clean checkout with the cell ECO (sign-of
 m2l_tile-vt-01,m2l_tile,Vt recovery of route-05 (sign-off PASS),6.5,0.0,7.0,0,0,4296.3,31505,23f1cab
 m2l_top-vt-01,m2l_top,Vt recovery of route-08 (sign-off PASS; flat setup -13.5 ps into tiles),11.0,0.0,8.9,0,0,7575.7,53426,23f1cab
 m2l_top-vt-02,m2l_top,Vt recovery of route-08 with tile paths kept (sign-off PASS; flat +9.1/+7.7 ps),11.0,0.0,8.9,0,0,7575.7,53426,4183588
+m2l_tile-route-06,m2l_tile,routed with the repaired top's bench (sign-off PASS),20.8,0.0,7.0,0,0,4296.3,31505,0eea62e
+m2l_top-route-09,m2l_top,routed with the compute-reset and frame-swap repair (sign-off PASS; flat +15.7/+7.7 ps),15.7,0.0,9.9,0,0,7528.2,52905,0eea62e
+m2l_tile-vt-02,m2l_tile,Vt recovery of route-06 (sign-off PASS),6.5,0.0,7.0,0,0,4296.3,31505,03f4a6e
+m2l_top-vt-03,m2l_top,Vt recovery of route-09 (sign-off PASS; flat not run),11.0,0.0,9.7,0,0,7528.2,52905,dca646c
+m2l_tile-route-07,m2l_tile,routed from an empty build folder (sign-off PASS; same as route-06),20.8,0.0,7.0,0,0,4296.3,31505,1b4f923
+m2l_top-route-10,m2l_top,routed from an empty build folder (sign-off PASS; same as route-09; flat +15.7/+7.7 ps),15.7,0.0,9.9,0,0,7528.2,52905,1b4f923
+m2l_tile-vt-03,m2l_tile,Vt recovery of route-07 (sign-off PASS),6.5,0.0,7.0,0,0,4296.3,31505,1b4f923
+m2l_top-vt-04,m2l_top,Vt recovery of route-10 (sign-off PASS; flat +9.2/+7.7 ps),11.0,0.0,9.7,0,0,7528.2,52905,1b4f923

@@ -10,38 +10,39 @@ tiles (`m2l_tile`). It is built on ASAP7 for a 1.0 GHz compute clock.
 
 ![The recovered m2l_top, routed, with the tiles as abstracts](runs/m2l_top_vt.png)
 
-**Release 1.0** is commit 1904b2e. The closed levels (m2l_tile-route-05,
-m2l_top-route-08) are brought to the product's Vt mix by a flavor-swap ECO (m2l_tile-vt-01,
-m2l_top-vt-02), and all four sign-off configurations end SIGNOFF PASS. At that commit,
-`signoff run --release` passed on the recovered tile and top (`runs/release-1.0.rst`).
+**Release 1.0** is commit 1904b2e. It predates the repair of the port gates around a compute
+reset and of the frame-swap stall (e5137ce). At the current commit the closed levels
+(m2l_tile-route-07, m2l_top-route-10) and the recovered levels (m2l_tile-vt-03,
+m2l_top-vt-04) end SIGNOFF PASS in all four configurations, built from an empty `build/`;
+`signoff run --release` has not been run on them, so they are not a release.
 
 ## Targets and results
 
 Figures come from the run named in each row (records in `runs/`, sign-off figures in
-`runs/signoff.csv`). The SRAM views are typical only, so every top timing, power and IR
-figure is an estimate.
+`runs/signoff.csv`), all at commit 1b4f923. The SRAM views are typical only, so every top
+timing, power and IR figure is an estimate.
 
-| Target | Required | Measured | Run, commit |
+| Target | Required | Measured | Run |
 |---|---|---|---|
-| Sign-off, closed tile and top | SIGNOFF PASS | **PASS**, 26 and 28 checks | m2l_tile-route-05, m2l_top-route-08, 65f213c |
-| Sign-off, recovered tile and top | SIGNOFF PASS | **PASS**, 27 and 29 checks | m2l_tile-vt-01, m2l_top-vt-02, 4183588 |
-| `clk` setup at SS (0.63 V, 100 C) | WNS ≥ 0 | tile +6.5 ps, top +11.0 ps, both modes, TNS 0 | m2l_tile-vt-01, m2l_top-vt-02 |
-| Hold at FF (0.77 V, 0 C) | ≥ 0 | tile +7.0 ps, top +8.9 ps, every mode | m2l_tile-vt-01, m2l_top-vt-02 |
-| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +11.0 and +8.9 ps in sign-off; +9.1 ps (inside the tiles, open) and +7.7 ps flat | m2l_top-vt-02 |
-| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.44%, RVT 87.6%; top SLVT 0.53%, RVT 91.6% | m2l_tile-vt-01, m2l_top-vt-02 |
-| Vt recovery | no new setup miss at SS or hold miss at FF | none, endpoint by endpoint in both modes at both levels | m2l_tile-vt-01, m2l_top-vt-02 |
-| Leakage of the logic cells | reported before and after the recovery | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 24.8 to 15.7 µW at TT, 238.3 to 162.4 µW at SS | m2l_tile-vt-01, m2l_top-vt-02 |
-| Power at TT (workload) | goal: not above the closed level's | tile 14.254 mW (14.528 closed); top 206.292 mW (208.615 closed) | m2l_tile-vt-01, m2l_top-vt-02 |
-| Throughput | 100 cycles an interaction | 100.00 (`workload` bench run, which fails above 100) | m2l_top-vt-02 |
-| Clock skew, top | `clk` 50 ps; at most 500 ps below the trunk root at SS | 41.1 ps at SS, 25.5 ps at FF (36.8 ps by sign-off's measure); 461.5 ps below the root | m2l_top-vt-02 |
-| Port registers' clock, top | within 50 ps of the mean arrival | `clk` 14.7 ps at SS, 11.2 ps at TT, 10.5 ps at FF | m2l_top-vt-02 |
-| Clock skew, tile | 50 ps, 300 ps of insertion at SS | 35.7 ps at SS, 13.4 ps at FF; mean insertion 199.7 ps at SS | m2l_tile-vt-01 |
-| Static IR drop | tile 1%, top 2% | tile 0.84%, top 1.87% (13.1 mV), each tile at its 14.25 mW and each SRAM at its view's power plus 3 mW | m2l_tile-vt-01, m2l_top-vt-02 |
-| Die area | goals: tile 7,800 µm², top 97,000 µm² | 7,604 µm² (121.4 x 62.6 µm); 94,495 µm² (502.8 x 187.9 µm) | m2l_tile-vt-01, m2l_top-vt-02 |
-| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-08 |
-| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band (own check) | m2l_tile-vt-01 |
-| Scan | full scan, 100 MHz shift | 9 chains at the top, 8 on `clk` of up to 4,381 flops through the tiles and 1 of 466 on `ring_clk`; each flushes in the recovered netlists | m2l_top-vt-02 |
-| Cells | about 225,000 logic cells in all | 272,075 (8 x 28,563 + 43,571), open | m2l_top-route-08 |
+| Sign-off, closed tile and top | SIGNOFF PASS | **PASS**, 27 and 29 checks | m2l_tile-route-07, m2l_top-route-10 |
+| Sign-off, recovered tile and top | SIGNOFF PASS | **PASS**, 28 and 30 checks | m2l_tile-vt-03, m2l_top-vt-04 |
+| `clk` setup at SS (0.63 V, 100 C) | WNS ≥ 0 | tile +6.5 ps, top +11.0 ps, both modes, TNS 0 | m2l_tile-vt-03, m2l_top-vt-04 |
+| Hold at FF (0.77 V, 0 C) | ≥ 0 | tile +7.0 ps, top +9.7 ps, every mode | m2l_tile-vt-03, m2l_top-vt-04 |
+| Closure margins, top | +10 ps setup at SS, +5 ps hold at FF, in sign-off and flat | +11.0 and +9.7 ps in sign-off; +9.2 ps (inside the tiles, open) and +7.7 ps flat | m2l_top-vt-04 |
+| Vt mix | SLVT ≤ 32%, RVT ≥ 35% | tile SLVT 0.44%, RVT 87.6%; top SLVT 0.39%, RVT 91.7% | m2l_tile-vt-03, m2l_top-vt-04 |
+| Vt recovery | no new setup miss at SS or hold miss at FF | none, endpoint by endpoint in both modes at both levels | m2l_tile-vt-03, m2l_top-vt-04 |
+| Leakage of the logic cells | reported before and after the recovery | tile 15.8 to 9.7 µW at TT, 156.5 to 101.1 µW at SS; top 23.4 to 14.7 µW at TT, 228.4 to 155.4 µW at SS | m2l_tile-vt-03, m2l_top-vt-04 |
+| Power at TT (workload) | goal: not above the closed level's | tile 14.280 mW (14.554 closed); top 206.458 mW (208.778 closed) | m2l_tile-vt-03, m2l_top-vt-04 |
+| Throughput | 100 cycles an interaction | 100.00 with a frame swap ahead of every row of offsets (`workload` bench run, which fails above 100); 100.00 with a swap every 1, 2, 4, 8 or 16 interactions (`swap_pace`) | m2l_top-vt-04 |
+| Clock skew, top | `clk` 50 ps; at most 500 ps below the trunk root at SS | 45.5 ps at SS, 25.6 ps at FF (40.9 ps by sign-off's measure); 455.1 ps below the root | m2l_top-vt-04 |
+| Port registers' clock, top | within 50 ps of the mean arrival | `clk` 12.6 ps at SS, 11.1 ps at TT, 10.4 ps at FF | m2l_top-vt-04 |
+| Clock skew, tile | 50 ps, 300 ps of insertion at SS | 35.7 ps at SS, 13.4 ps at FF; mean insertion 199.7 ps at SS | m2l_tile-vt-03 |
+| Static IR drop | tile 1%, top 2% | tile 0.84% (5.86 mV), top 1.87% (13.1 mV), each tile at its 14.28 mW and each SRAM at its view's power plus 3 mW | m2l_tile-vt-03, m2l_top-vt-04 |
+| Die area | goals: tile 7,800 µm², top 97,000 µm² | 7,604 µm² (121.4 x 62.6 µm); 94,495 µm² (502.8 x 187.9 µm) | m2l_tile-vt-03, m2l_top-vt-04 |
+| Channels between tiles | at most 12 µm | 4.32 µm | m2l_top-route-10 |
+| Tile M6 band for the top | one third of the tracks | no tile M6 shape in the band (own check) | m2l_tile-vt-03 |
+| Scan | full scan, 100 MHz shift | 9 chains at the top, 8 on `clk` of 4,381 flops each through the tiles and 1 of 466 on `ring_clk`; each flushes in the recovered netlists | m2l_top-vt-04 |
+| Cells | about 225,000 logic cells in all | 272,071 (8 x 28,563 + 43,567), open | m2l_top-route-10 |
 
 ## What is needed
 
@@ -63,7 +64,8 @@ checks and flat timing (`make signoff-closed`), recovers both levels and signs t
 same way (`make signoff-vt`), and builds the hand-off views of the recovered levels. Each
 flow stage is a script under `flow/` or `eco/` that saves a checkpoint under `build/`, and
 it runs again only when the content of its inputs or settings changes. Runs repeat exactly
-only at the same `THREADS`; the recorded runs used 8. `.ci/run` installs what `make ci`
+only at the same `THREADS`; the recorded runs used 8, but for the tile's recovery in
+m2l_tile-vt-03 (6 threads), which gave the same swaps as at 8. `.ci/run` installs what `make ci`
 needs and calls it.
 
 ## Documents
@@ -78,22 +80,24 @@ needs and calls it.
 
 ## Closed and open
 
-Closed: the RTL and its bench; the flow to GDS at both levels with the top's clock and
-hold ECO; SIGNOFF PASS of the closed and the recovered levels, and the release runs of the
-recovered ones; the top's clock skew, and its closure margins in sign-off; the Vt mix; the
-hand-off views and integration notes.
+Closed: the RTL and its bench, with the port gates that agree with the logic through a
+compute reset and frame swaps that hold back only the feed; the flow to GDS at both levels
+with the top's clock and hold ECO; SIGNOFF PASS of the closed and the recovered levels; the
+top's clock skew, and its closure margins in sign-off; the Vt mix; the hand-off views and
+integration notes.
 
-`make signoff` was met in one clean clone in steps: the closed levels at 65f213c, the
-recovered levels and their views at 4183588, with the closed stages found unchanged. A single
-call from an empty `build/` has not run end to end at the release commit.
+The runs of the current commit started from an empty `build/` in one clone. Their make
+targets were those of `make signoff`, called one by one with the independent ones side by
+side, the tile's recovery at 6 threads and the rest at 8; a single `make signoff` call has
+not run end to end. Release 1.0 was signed off with `--release`; the current commit was not.
 
 Open, each in `signoff/pending` with its figure:
 
 - The top's cell ECO routes every net again from the stored guides, because routing only
   the changed nets does not converge on the routed top (m2l_top-eco-01).
-- The engine's 272,075 logic cells against about 225,000 (m2l_top-route-08).
-- Flat setup of the recovered levels is +9.1 ps at SS, inside the tiles, 0.9 ps under the
-  closure's 10 ps margin (m2l_top-vt-02); sign-off and hold keep their margins.
+- The engine's 272,071 (8 x 28,563 + 43,567) logic cells against about 225,000 (m2l_top-route-10).
+- Flat setup of the recovered levels is +9.2 ps at SS, inside the tiles, 0.8 ps under the
+  closure's 10 ps margin (m2l_top-vt-04); sign-off and hold keep their margins.
 
 Not covered by any run: the top's drc check samples 194 of the die's 969 windows; capture
 (`scan_en` 0, `test_mode` 1) is not a sign-off mode; the SRAM views are typical only. The
